@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 CONFIG     := signoff/tls_record_engine.toml
 THREADS    ?= 8
 
-.PHONY: all test ci units model-test model bench early check-placed signoff clean
+.PHONY: all test ci units model-test model bench early check-placed clean
 
 all: place
 
@@ -30,7 +30,7 @@ model:
 	$(MAKE) -C model model
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
@@ -47,6 +47,60 @@ ci: test place check-placed early
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Checks of the final design that the sign-off command does not make
+# ------------------------------------------------------------------------------
+
+NETLIST  ?= $(FLOW_RESULTS)/6_final.v
+CHAINS   ?= $(FLOW_RESULTS)/scan_chains.txt
+REPORTS  := build/reports
+SIGNOFF_OUT := build/signoff/tls_record_engine
+
+.PHONY: scan-shift xcheck xcheck-rtl slvt-share clock-report check-final signoff
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan
+
+xcheck:
+	python3 tests/xcheck/run_xcheck.py --out build/xcheck $(NETLIST)
+
+xcheck-rtl:
+	python3 tests/xcheck/run_xcheck.py --out build/xcheck --rtl
+
+slvt-share:
+	python3 scripts/check_slvt_share.py $(NETLIST)
+
+# Insertion delay, skew and clock slew in each mode at both corners, on the
+# parasitics that the sign-off run extracted, else on the flow's own.
+clock-report:
+	@mkdir -p $(REPORTS)
+	@set -e; for corner in slow fast; do \
+	    for mode in func shift; do \
+	        spef=$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -1); \
+	        if [ -z "$$spef" ]; then spef=$(FLOW_RESULTS)/6_final.spef; fi; \
+	        CLOCK_DB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+	        CLOCK_SDC=constraints/tls_record_engine.$$mode.sdc \
+	        CLOCK_REPORT=$(REPORTS)/clock_tree_$${mode}_$$corner.txt \
+	            openroad -exit -no_init scripts/clock_tree_report.tcl > $(REPORTS)/clock_tree_$${mode}_$$corner.log 2>&1; \
+	        tail -1 $(REPORTS)/clock_tree_$${mode}_$$corner.log; \
+	    done; \
+	done
+
+# Utilization, outline, macros, pins and chains of the final database
+check-final:
+	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/check_placed_design.tcl
+
+# From a clean checkout to GDS, then every check. Each step runs even when an
+# earlier one fails, and the target fails at the end if any did.
+signoff: final
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	for step in scan-shift xcheck slvt-share check-final clock-report; do \
+	    echo "== $$step"; \
+	    $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -546,3 +546,58 @@ wide registers that load under an enable. ``apb_pclk`` drives the APB unit alone
 between the domains are the command and status crossings of ``apb_registers``, through two-flop
 synchronizers behind ``sync_2ff`` and data held stable while a synchronized handshake is
 pending, and the reset synchronizers.
+
+11.1 Clock tree
+---------------
+
+The tree is built from ``BUFx12`` buffers under a ``BUFx24`` root and routed on M5 and M6, so its
+wires are estimated with the resistance of M5 rather than the platform's default. The tree builder
+puts the clock gates on a tree of their own and each gate's registers on a subtree below it, and
+the 70 gated branches then differ in their mean arrival by about 105 ps. The project's own steps
+after the tree is built, in the order that they run, are listed below.
+
+.. table::
+
+   ==================== ==========================================================================
+   Step                 Action
+   ==================== ==========================================================================
+   branch balance       Each branch (a clock gate, or the root of the ungated register tree) whose
+                        mean register arrival lies below the latest branch's gets ``BUFx4``
+                        stages of about 24 ps each ahead of its gate, in two passes against a
+                        fixed target.
+   SRAM clocks          The SRAM clock pins are held out of the tree builder. Each SRAM then gets
+                        its own ``BUFx12`` beside its clock pin, fed from a net of the ungated
+                        tree and delay stages, so that it is clocked about 40 ps ahead of the
+                        mean register arrival. The SRAM inputs need 50 ps of hold, and their setup
+                        has the room.
+   chain order          Each scan chain keeps its flops but is stitched again so that the flops
+                        of one leaf net follow each other, which leaves a chain's skew only at its
+                        leaf boundaries.
+   port budgets         The constraints are read again, so that the port delays count from the
+                        mean arrival of the balanced tree.
+   ==================== ==========================================================================
+
+Insertion delay, skew and clock slew are measured in each mode at both corners on the final
+layout by ``make clock-report``.
+
+12. Test
+========
+
+Every flop but the synchronizers is an ``SDFH`` scan flop. ``SDFH`` has only an inverted output,
+so every link of a chain inverts, and the chain file written by the flow gives the parity of each
+position. Chains 0 to 7 hold the ``clk`` flops in eight strips from west to east, and chain 8 the
+``apb_pclk`` flops. Each ``scan_out`` is the last flop's output gated with ``scan_en``, so it is
+low in function. The flops kept out of the chains are listed below.
+
+.. table::
+
+   ================================================= ====================================================
+   Flops                                             Reason
+   ================================================= ====================================================
+   ``u_core_reset_sync``, ``u_apb_reset_sync``       reset synchronizers: their first stage takes the
+                                                     asynchronous reset, and a scan path through them
+                                                     would shift into a metastable stage
+   ``stage1`` and ``sync_out`` of each ``sync_2ff``  crossing synchronizers: the first stage takes a
+                                                     signal of the other clock, and no chain may end
+                                                     on it
+   ================================================= ====================================================

@@ -75,15 +75,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS_FILE      = $(RESULTS_DIR)/scan_chains.txt
 
 # ------------------------------------------------------------------------------
-# Clock tree and repair
+# Clock tree, routing and reports
 # ------------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN      = 20
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
-
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/upper_layers.tcl
+# Kept in a file of their own, so that a change there reruns the flow from the
+# clock tree, not from synthesis.
+include $(FLOW_DIR)/backend.mk

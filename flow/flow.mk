@@ -18,11 +18,15 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SYNTH_ODB     := $(FLOW_RESULTS)/1_synth.odb
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB    := $(FLOW_RESULTS)/3_place.odb
+CTS_ODB       := $(FLOW_RESULTS)/4_cts.odb
+ROUTED_ODB    := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 
 FLOW_RTL      := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC      := constraints/tls_record_engine.flow.sdc constraints/tls_record_engine.func.sdc
 
-.PHONY: synth floorplan place synth-count
+.PHONY: synth floorplan place cts route final views synth-count
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -50,6 +54,16 @@ $(STAMPS)/floorplan.md5: flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan
 $(STAMPS)/place.md5: flow/scan_stitch.tcl FORCE
 	$(content_stamp)
 
+$(STAMPS)/cts.md5: flow/backend.mk flow/pre_cts.tcl flow/clock_balance.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl \
+                   flow/post_cts.tcl FORCE
+	$(content_stamp)
+
+$(STAMPS)/route.md5: flow/backend.mk FORCE
+	$(content_stamp)
+
+$(STAMPS)/final.md5: flow/backend.mk flow/upper_layers.tcl FORCE
+	$(content_stamp)
+
 synth: $(SYNTH_ODB)
 
 $(SYNTH_ODB): $(STAMPS)/synth.md5
@@ -67,6 +81,44 @@ place: $(PLACED_ODB)
 $(PLACED_ODB): $(FLOORPLAN_ODB) $(STAMPS)/place.md5
 	$(ORFS) clean_place
 	$(ORFS) place
+
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.md5
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+route: $(ROUTED_ODB)
+
+$(ROUTED_ODB): $(CTS_ODB) $(STAMPS)/route.md5
+	$(ORFS) clean_route
+	$(ORFS) do-route
+
+final: $(FINAL_GDS)
+
+$(FINAL_ODB) $(FINAL_GDS) &: $(ROUTED_ODB) $(STAMPS)/final.md5
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# One session per corner: with both corners loaded, the fast Liberty view got
+# the slow clock-to-output delays.
+VIEWS := build/views
+
+views: $(FINAL_GDS)
+	$(ORFS) CORNERS=slow do-generate_abstract
+	cp $(FLOW_RESULTS)/tls_record_engine_slow.lib $(FLOW_RESULTS)/tls_record_engine.lef $(FLOW_WORK)/
+	$(ORFS) CORNERS=fast do-generate_abstract
+	mkdir -p $(VIEWS)
+	cp $(FLOW_WORK)/tls_record_engine_slow.lib $(FLOW_RESULTS)/tls_record_engine_fast.lib $(VIEWS)/
+	cp $(FLOW_RESULTS)/tls_record_engine.lef $(FINAL_GDS) $(VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEWS)/
+	cp constraints/tls_record_engine.func.sdc constraints/tls_record_engine.shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 
 # ------------------------------------------------------------------------------
 # Cell count by unit

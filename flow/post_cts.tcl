@@ -1,14 +1,22 @@
 # ------------------------------------------------------------------------------
-# post_cts.tcl    port budgets against the built tree, then timing repair
+# post_cts.tcl    balance, SRAM clocks, chain order, port budgets, repair
 # ------------------------------------------------------------------------------
 
+# Branch balance, SRAM clocks and chain order
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(TLS_FLOW_DIR)/clock_balance.tcl
+source $::env(TLS_FLOW_DIR)/sram_clocks.tcl
+source $::env(TLS_FLOW_DIR)/scan_reorder.tcl
+detailed_placement
+
 # The port delays count from the registers' mean clock arrival, which exists
-# only once the tree is built, so the SDC is read again before the repair.
-# SDC_FILE is unset in this stage, hence the project's own variable.
+# only once the tree is built and balanced, so the SDC is read again before
+# the repair. SDC_FILE is unset in this stage, hence the project's own variable.
 set ::clock_tree_built 1
 read_sdc $::env(TLS_SDC_FILE)
-
 estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

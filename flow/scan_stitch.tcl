@@ -10,7 +10,8 @@
 
 set block [ord::get_db_block]
 
-set chain_file $::env(SCAN_CHAINS_FILE)
+set chain_file  $::env(SCAN_CHAINS_FILE)
+set scan_en_net [[$block findBTerm scan_en] getNet]
 set domains    {{clk 0 8} {apb_pclk 8 1}}
 
 # ------------------------------------------------------------------------------
@@ -141,12 +142,22 @@ proc attach_scan_in {block bterm index iterm} {
 }
 
 # The scan output was tied low in the RTL. Its tie goes once it drives nothing.
-proc attach_scan_out {block bterm index net} {
+# An AND with scan_en holds the output low in function, because the last flop
+# of a chain is often an unreset datapath flop that would show X after reset.
+proc attach_scan_out {block bterm index net scan_en_net} {
     set old [$bterm getNet]
     set port_net [odb::dbNet_create $block scan_out_${index}_buffered]
+    set gated    [odb::dbNet_create $block scan_out_${index}_gated]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] scan_out_${index}_gate]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_en_net
+    [$gate findITerm Y] connect $gated
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $gate setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + 2160}]
+    $gate setPlacementStatus PLACED
     $bterm disconnect
     $bterm connect $port_net
-    port_buffer $block $bterm scan_out_${index}_port_buffer $net $port_net
+    port_buffer $block $bterm scan_out_${index}_port_buffer $gated $port_net
     if {$old eq "NULL" || [llength [$old getBTerms]] > 0} {
         return
     }
@@ -196,7 +207,7 @@ foreach domain $domains {
             $si disconnect
             $si connect [output_net $block $previous]
         }
-        attach_scan_out $block $scan_out $chain [output_net $block [lindex $order end]]
+        attach_scan_out $block $scan_out $chain [output_net $block [lindex $order end]] $scan_en_net
 
         set length [llength $order]
         puts $out "chain $chain $clock $length [expr {$length % 2}]"

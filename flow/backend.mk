@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------------------
+# backend.mk    ORFS settings from the clock tree to the GDS
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+export TLS_FLOW_DIR = $(FLOW_DIR)
+
+# A BUFx12 tree under a BUFx24 root. The SRAM clock pins are held out of the
+# tree builder and hung on the register tree afterwards.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets \
+                     -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+
+export HOLD_SLACK_MARGIN      = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/upper_layers.tcl
