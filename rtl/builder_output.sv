@@ -40,6 +40,7 @@ module builder_output #(
     logic [2:0]              push_top;
     logic [63:0]             head_data;
     logic [2:0]              head_top;
+    logic [7:1]              keep_high;
     logic [8:0]              head_user;
     logic                    head_last;
 
@@ -129,12 +130,15 @@ module builder_output #(
 
     assign {head_data, head_top, head_user, head_last} = head;
 
+    // Lane 0 of every beat carries a byte, so only the upper seven enables are held.
     always_ff @(posedge port_clk) begin
         seg_tdata <= head_data;
-        seg_tkeep <= 8'hff >> (3'd7 - head_top);
+        keep_high <= 7'h7f >> (3'd7 - head_top);
         seg_tuser <= head_user;
         seg_tlast <= head_last;
     end
+
+    assign seg_tkeep = {keep_high, 1'b1};
 
     assign empty = (count == '0) & ~seg_tvalid;
 

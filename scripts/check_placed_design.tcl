@@ -377,6 +377,10 @@ proc source_of {net} {
         } elseif {[regexp {^INV} $master]} {
             incr inverters
             set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^AND2} $master]
+                  && [lrange [source_of [[$inst findITerm B] getNet]] 0 1] eq {port scan_en}} {
+            # The gate that holds a scan output low in function
+            set net [[$inst findITerm A] getNet]
         } else {
             return [list pin "[$inst getName]/[[$driver getMTerm] getName]" $inverters]
         }
