@@ -138,7 +138,7 @@ set core_capture  [get_cells {u_apb_registers.u_core_port.u_sync_request.stage1*
 set core_held     [get_cells {u_apb_registers.u_core_port.port_busy$* u_apb_registers.u_core_port.port_ack$*
                               u_apb_registers.u_core_port.result_hold* u_apb_registers.u_core_port.result_error$*
                               u_apb_registers.u_core_port.counter_request$* u_apb_registers.u_core_port.counter_hold*
-                              u_core_reset_sync.stage2_n*}]
+                              u_core_reset_sync.stage3_n*}]
 set apb_capture   [get_cells {u_apb_registers.u_sync_core_ready.stage1* u_apb_registers.u_sync_port_busy.stage1*
                               u_apb_registers.u_sync_port_ack.stage1* u_apb_registers.u_sync_counter_request.stage1*
                               u_apb_registers.data* u_apb_registers.mirror* u_apb_registers.irq_status*
@@ -157,18 +157,19 @@ set_max_delay 1000 -ignore_clock_latency -from $core_held -to $apb_capture
 set_false_path -hold -from $core_held -to $apb_capture
 
 # ------------------------------------------------------------------------------
-# Asynchronous resets
+# Reset inputs
 # ------------------------------------------------------------------------------
 
-set core_reset_flops  [get_cells u_core_reset_sync.stage*]
-set apb_reset_flops   [get_cells u_apb_reset_sync.stage*]
+set core_reset_flops  [get_cells u_core_reset_sync.stage1_n*]
+set apb_reset_flops   [get_cells u_apb_reset_sync.stage1_n*]
 
-# rst_n asserts asynchronously and is released through its two-flop synchronizer.
+# rst_n is asynchronous and enters the first flop of its synchronizer, which
+# synchronizes both assertion and release.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_flops
 # rst_n has no clock, so it has no hold relation.
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_flops
 
-# apb_presetn asserts asynchronously and is released through its two-flop synchronizer.
+# apb_presetn enters its own synchronizer in the same way.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports apb_presetn] -to $apb_reset_flops
 # apb_presetn has no clock, so it has no hold relation.
 set_false_path -hold -from [get_ports apb_presetn] -to $apb_reset_flops

@@ -49,9 +49,8 @@ beats and lengthens latencies but changes no byte, no order and no error count.
 -------
 
 The APB port is an APB3 slave. An access takes two cycles (setup and access phase) with
-``apb_pready`` high in the access phase, except while ``apb_presetn`` is low (``apb_pready`` low)
-and in the first two ``apb_pclk`` cycles after it rises (wait states). ``apb_pslverr`` is only
-meaningful with ``apb_pready``.
+``apb_pready`` high in the access phase, except in an APB reset and in the first cycles after it
+(wait states). ``apb_pslverr`` is only meaningful with ``apb_pready``.
 
 3. Requests on One Session or Resource
 ======================================
@@ -114,25 +113,32 @@ stall only delays the segments behind it.
 5. Resets
 =========
 
-The outcome of each reset, alone or together with the other, is given below.
+Both resets act at the edges of their own clock, counted from the first edge that samples them
+low (specification section 2.2). The outcome of each reset, alone or together with the other, is
+given below.
 
 .. table::
 
    =========================== ================================================================
    Event                       Outcome at the ports
    =========================== ================================================================
-   ``rst_n`` low               ``pay_tready``, ``desc_ready`` and ``seg_tvalid`` fall at once and
-                               stay low until two ``clk`` cycles after ``rst_n`` rises. A segment
-                               that was leaving ends without ``seg_tlast``. ``STATUS.CORE_READY``
-                               falls, ``IRQ_STATUS.CORE_RESET`` sets, a busy command ends with
+   ``rst_n`` low               Transfers at the first three ``clk`` edges complete as usual and
+                               are then lost. ``pay_tready``, ``desc_ready`` and ``seg_tvalid``
+                               are low after the third edge and stay low until the fourth edge
+                               that samples ``rst_n`` high has passed. A segment that was leaving
+                               ends without ``seg_tlast``. ``STATUS.CORE_READY`` falls,
+                               ``IRQ_STATUS.CORE_RESET`` sets, a busy command ends with
                                ``CMD_STATUS.ERROR``. After the reset every session is invalid,
                                keys are kept, the counters read 0.
-   ``apb_presetn`` low         ``apb_pready`` is low. APB registers return to their reset values.
-                               Traffic on the west and east ports goes on unchanged. A command
-                               that had reached the core still runs there; ``CMD_STATUS.BUSY``
-                               reads 1 until it has finished, and its result is not reported.
+   ``apb_presetn`` low         Accesses completing at the first three ``apb_pclk`` edges finish
+                               as usual, and ``apb_pready`` is low after the third edge. APB
+                               registers return to their reset values. Traffic on the west and
+                               east ports goes on unchanged. A command that had reached the core
+                               still runs there; ``CMD_STATUS.BUSY`` reads 1 until it has
+                               finished, and its result is not reported.
    both together               As ``rst_n`` for the core and ``apb_presetn`` for the APB side.
    first cycle after a reset   A descriptor or payload beat offered then waits (``desc_ready``
-                               and ``pay_tready`` low for two cycles). An APB access started then
-                               is held with wait states and completes normally.
+                               and ``pay_tready`` low until the fourth ``clk`` edge after
+                               ``rst_n`` rises). An APB access started then is held with wait
+                               states and completes normally.
    =========================== ================================================================

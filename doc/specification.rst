@@ -65,8 +65,20 @@ The two clocks are asynchronous to each other.
 ----------
 
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both are active low and
-asserted asynchronously. Each is synchronized into its own domain by a two-flop reset
-synchronizer, and every other flip-flop uses a synchronous reset of control state only.
+asynchronous to the clocks. Each is synchronized into its own domain by a reset synchronizer of
+three plain flip-flops, which synchronizes assertion as well as release, so that every flip-flop
+of a domain enters and leaves reset at the same clock edge. Every other flip-flop uses a
+synchronous reset of control state only. The clock of a domain must run while its reset is low.
+
+A reset takes effect at rising edges of the domain's clock, counted from the first edge that
+samples it low (an edge close to the change may see either level). Up to and including the third
+edge the domain takes transfers as usual, so a transfer completed there is taken by logic that is
+not yet in reset and is then lost with the rest of the state. At the third edge the domain drives
+its ready outputs low (``pay_tready``, ``desc_ready`` and ``seg_tvalid`` in the core,
+``apb_pready`` on the APB side) and starts no new command or counter handshake across the domain
+crossing. From the fourth edge its state is reset. After the reset rises, the ready outputs stay
+low until the fourth edge that samples it high has passed. No port therefore completes a transfer
+at an edge where the logic behind it is in reset.
 
 The minimum lengths below cover the synchronizers, the pipelines behind them and the command
 handshake between the domains.
@@ -78,12 +90,12 @@ handshake between the domains.
    ================ ================================ =========================================
    ``rst_n``        40 ns (4 ``apb_pclk`` periods)   the APB side must see the core reset to
                                                      abort a command and flag lost sessions
-   ``apb_presetn``  40 ns (4 ``apb_pclk`` periods)   two synchronizer stages and the command
-                                                     handshake of the APB side
+   ``apb_presetn``  40 ns (4 ``apb_pclk`` periods)   at least three reset edges of the APB
+                                                     side, of which the command handshake
+                                                     needs one
    ================ ================================ =========================================
 
-While ``rst_n`` is low, and for two ``clk`` cycles after it rises, the core holds ``pay_tready``,
-``desc_ready`` and ``seg_tvalid`` low. A core reset alone has these effects:
+A core reset alone has these effects:
 
 * every session becomes invalid (the 256 session-valid flip-flops clear), and a command that
   was running is aborted with ``CMD_STATUS.ERROR``;
@@ -93,8 +105,8 @@ While ``rst_n`` is low, and for two ``clk`` cycles after it rises, the core hold
 * installed keys and hash subkeys stay in their banks and remain usable;
 * the error counters clear, and the APB side sets ``IRQ_STATUS.CORE_RESET``.
 
-While ``apb_presetn`` is low, ``apb_pready`` is low. An access that starts in the first cycles
-after it rises is held with wait states until the APB side is out of reset. An APB reset alone
+An APB access that starts while ``apb_presetn`` is low, or in the first cycles after it rises, is
+held with wait states until the APB side is out of reset. An APB reset alone
 clears the APB registers (``IRQ_ENABLE``, ``IRQ_STATUS``, ``DATA0`` to ``DATA3``, ``SEQ_LO``,
 ``SEQ_HI``) and leaves the core and its traffic untouched. A command that had reached the core
 still runs to its end, and a new command waits (``CMD_STATUS.BUSY``) until it has.

@@ -5,6 +5,7 @@
 module apb_core_port (
     input  logic         clk,
     input  logic         rst,
+    input  logic         rst_early,
     input  logic         scan_en,
 
     input  logic         request,
@@ -87,9 +88,9 @@ module apb_core_port (
     logic result_take;
     logic lost_take;
 
-    assign command_take = ~rst & ~recovering & ~port_busy & request_sync;
-    assign result_take  = ~rst & port_busy & ~port_ack & command_done;
-    assign lost_take    = ~rst & recovering & restarted & request_sync;
+    assign command_take = ~rst_early & ~recovering & ~port_busy & request_sync;
+    assign result_take  = ~rst_early & port_busy & ~port_ack & command_done;
+    assign lost_take    = ~rst_early & recovering & restarted & request_sync;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -171,7 +172,7 @@ module apb_core_port (
     logic counter_load;
     logic counter_clk;
 
-    assign counter_load = ~rst & restarted & ~counter_request & ~counter_ack_sync;
+    assign counter_load = ~rst_early & restarted & ~counter_request & ~counter_ack_sync;
 
     always_ff @(posedge clk) begin
         if (rst) begin

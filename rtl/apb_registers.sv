@@ -5,8 +5,10 @@
 module apb_registers (
     input  logic         clk,
     input  logic         rst,
+    input  logic         rst_early,
     input  logic         apb_pclk,
     input  logic         apb_rst,
+    input  logic         apb_rst_early,
     input  logic         scan_en,
 
     input  logic         apb_psel,
@@ -88,6 +90,7 @@ module apb_registers (
     apb_core_port u_core_port (
         .clk                (clk),
         .rst                (rst),
+        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .request            (command_request),
         .held_opcode        (cmd_opcode),
@@ -158,7 +161,7 @@ module apb_registers (
     logic        counter_capture;
     logic        counter_rise;
 
-    assign counter_capture = ~apb_rst & counter_request_sync & ~counter_ack;
+    assign counter_capture = ~apb_rst_early & counter_request_sync & ~counter_ack;
 
     always_ff @(posedge apb_pclk) begin
         if (apb_rst) begin
@@ -333,7 +336,7 @@ module apb_registers (
     assign write_now     = access_finish ? write_pending : '0;
 
     always_ff @(posedge apb_pclk) begin
-        if (apb_rst) begin
+        if (apb_rst_early) begin
             apb_pready    <= 1'b0;
             apb_pslverr   <= 1'b0;
             write_pending <= '0;
@@ -377,7 +380,7 @@ module apb_registers (
         end else begin
             case (command_state)
                 COMMAND_IDLE: begin
-                    if (write_now[WRITE_CMD]) begin
+                    if (write_now[WRITE_CMD] && !apb_rst_early) begin
                         command_state   <= COMMAND_WAIT;
                         command_request <= 1'b1;
                         cmd_done        <= 1'b0;
@@ -479,5 +482,11 @@ module apb_registers (
             irq             <= |(irq_status_next & irq_enable_next);
         end
     end
+
+    // ------------------------------------------------------------------------------
+    // Reset checks
+    // ------------------------------------------------------------------------------
+
+    access_idle_in_reset: assert property (@(posedge apb_pclk) ~(apb_rst & access_finish));
 
 endmodule

@@ -7,6 +7,7 @@ module builder_output #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        rst_early,
     input  logic        scan_en,
 
     input  logic        push,
@@ -113,7 +114,7 @@ module builder_output #(
     logic port_clk;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst_early) begin
             seg_tvalid <= 1'b0;
         end else if (port_free) begin
             seg_tvalid <= count != '0;

@@ -7,6 +7,7 @@ module context_controller #(
 ) (
     input  logic                        clk,
     input  logic                        rst,
+    input  logic                        rst_early,
     input  logic                        scan_en,
 
     // West descriptor port
@@ -143,7 +144,7 @@ module context_controller #(
     assign desc_allowed         = (command_state == COMMAND_DONE) | ((command_state == COMMAND_IDLE) & ~command_valid);
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst_early) begin
             desc_ready <= 1'b0;
         end else begin
             desc_ready <= desc_allowed & (desc_take ? desc_room_taken : desc_room_kept);
@@ -952,5 +953,11 @@ module context_controller #(
     end
 
     assign counters = {count_wraps, count_user, count_length, count_session, count_desc};
+
+    // ------------------------------------------------------------------------------
+    // Reset checks
+    // ------------------------------------------------------------------------------
+
+    descriptor_idle_in_reset: assert property (@(posedge clk) ~(rst & desc_valid & desc_ready));
 
 endmodule

@@ -5,6 +5,7 @@
 module record_builder (
     input  logic         clk,
     input  logic         rst,
+    input  logic         rst_early,
     input  logic         scan_en,
 
     // portion stream
@@ -943,11 +944,17 @@ module record_builder (
     assign internal_next = ~discard_e & (pad_e | (held_e & ~(internal_grant & ~pad_e)));
 
     always_ff @(posedge clk) begin
+        if (rst_early) begin
+            pay_tready <= 1'b0;
+        end else begin
+            pay_tready <= grant_next & ~internal_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (rst) begin
-            pay_tready     <= 1'b0;
             internal_grant <= 1'b0;
         end else begin
-            pay_tready     <= grant_next & ~internal_next;
             internal_grant <= grant_next & internal_next;
         end
     end
@@ -1605,6 +1612,7 @@ module record_builder (
     ) u_output (
         .clk        (clk),
         .rst        (rst),
+        .rst_early  (rst_early),
         .scan_en    (scan_en),
         .push       (beat_valid),
         .push_data  (merged_data),
@@ -1627,5 +1635,13 @@ module record_builder (
 
     assign builder_idle = ~p0_valid & ~p1_valid & ~op_fire & ~group_valid & ~beat_valid & output_empty
                         & ghash_idle & ~held_valid & ~load_pending & (credit == 4'(CREDITS));
+
+    // ------------------------------------------------------------------------------
+    // Reset checks
+    // ------------------------------------------------------------------------------
+
+    // No west or east transfer at an edge where the builder is in reset
+    payload_idle_in_reset: assert property (@(posedge clk) ~(rst & pay_tvalid & pay_tready));
+    segment_idle_in_reset: assert property (@(posedge clk) ~(rst & seg_tvalid & seg_tready));
 
 endmodule

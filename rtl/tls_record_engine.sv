@@ -58,18 +58,22 @@ module tls_record_engine #(
     // Resets
     // ------------------------------------------------------------------------------
     logic rst;
+    logic rst_early;
     logic apb_rst;
+    logic apb_rst_early;
 
     reset_sync u_core_reset_sync (
-        .clk         (clk),
-        .async_rst_n (rst_n),
-        .sync_rst    (rst)
+        .clk            (clk),
+        .async_rst_n    (rst_n),
+        .sync_rst_early (rst_early),
+        .sync_rst       (rst)
     );
 
     reset_sync u_apb_reset_sync (
-        .clk         (apb_pclk),
-        .async_rst_n (apb_presetn),
-        .sync_rst    (apb_rst)
+        .clk            (apb_pclk),
+        .async_rst_n    (apb_presetn),
+        .sync_rst_early (apb_rst_early),
+        .sync_rst       (apb_rst)
     );
 
     // The chains are stitched after placement and replace these ties.
@@ -148,8 +152,10 @@ module tls_record_engine #(
     apb_registers u_apb_registers (
         .clk                (clk),
         .rst                (rst),
+        .rst_early          (rst_early),
         .apb_pclk           (apb_pclk),
         .apb_rst            (apb_rst),
+        .apb_rst_early      (apb_rst_early),
         .scan_en            (scan_en),
         .apb_psel           (apb_psel),
         .apb_penable        (apb_penable),
@@ -180,6 +186,7 @@ module tls_record_engine #(
     ) u_context_controller (
         .clk                     (clk),
         .rst                     (rst),
+        .rst_early               (rst_early),
         .scan_en                 (scan_en),
         .desc_valid              (desc_valid),
         .desc_ready              (desc_ready),
@@ -275,6 +282,7 @@ module tls_record_engine #(
     record_builder u_record_builder (
         .clk                     (clk),
         .rst                     (rst),
+        .rst_early               (rst_early),
         .scan_en                 (scan_en),
         .pay_tvalid              (pay_tvalid),
         .pay_tready              (pay_tready),

@@ -199,11 +199,14 @@ module tls_record_engine_tb;
   int          cpb_records     = 0;
 
   realtime     apb_rise_time   = 0.0;
+  realtime     apb_fall_time   = 0.0;
   realtime     core_fall_time  = 0.0;
   realtime     core_rise_time  = 0.0;
   int          reset_accepts   = 0;
   bit          apb_low_seen    = 1'b0;
   bit          apb_aborted     = 1'b0;
+  bit          apb_cut_access  = 1'b0;
+
 
   // ------------------------------------------------------------------------------
   // Reporting and random numbers
@@ -350,7 +353,9 @@ module tls_record_engine_tb;
     if (!rst_n) begin
       if (low_count == 0)
         flush_core();
-      if (low_count > 0 && $realtime - core_fall_time > period_ns * 1ns && (desc_ready || pay_tready || seg_tvalid))
+      // The core takes transfers up to the third edge after rst_n falls and drives the
+      // ready outputs and seg_tvalid low from that edge, so they are seen low from the fourth
+      if ($realtime - core_fall_time > 3.0 * period_ns * 1ns && (desc_ready || pay_tready || seg_tvalid))
         fail($sformatf("ready or valid high in core reset (desc_ready %0b pay_tready %0b seg_tvalid %0b)",
                        desc_ready, pay_tready, seg_tvalid));
       low_count++;
@@ -364,8 +369,8 @@ module tls_record_engine_tb;
       rise_count = rise_count + 1;
 
       // A value seen at this edge was driven since the edge before, which must be at least
-      // two cycles after rst_n rose
-      if ($realtime < core_rise_time + 3.0 * period_ns * 1ns && (desc_ready || pay_tready || seg_tvalid))
+      // three cycles after rst_n rose
+      if ($realtime < core_rise_time + 4.0 * period_ns * 1ns && (desc_ready || pay_tready || seg_tvalid))
         fail($sformatf("ready or valid driven high %0.3f ns after rst_n rose, seen at edge %0d after it",
                        ($realtime - core_rise_time) / 1.0ns - period_ns, rise_count));
 
@@ -483,6 +488,9 @@ module tls_record_engine_tb;
 
   always @(posedge apb_presetn)
     apb_rise_time = $realtime;
+
+  always @(negedge apb_presetn)
+    apb_fall_time = $realtime;
 
   always @(negedge rst_n)
     core_fall_time = $realtime;
@@ -603,8 +611,11 @@ module tls_record_engine_tb;
       $display("APB t=%0.3fns presetn %0b psel %0b penable %0b pwrite %0b paddr %03h pwdata %08h pready %0b pslverr %0b prdata %08h",
                now_ns(), apb_presetn, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pready,
                apb_pslverr, apb_prdata);
-    if (!apb_presetn && apb_low_seen && apb_pready)
+    // As in the core, an access can complete up to the third edge after apb_presetn falls
+    if (!apb_presetn && $realtime - apb_fall_time > 30ns && apb_pready)
       fail("apb_pready high in APB reset");
+    if (!apb_presetn && !apb_low_seen)
+      apb_cut_access = apb_psel && apb_penable && apb_pready;
     apb_low_seen = !apb_presetn;
   end
 
@@ -1802,6 +1813,46 @@ module tls_record_engine_tb;
       check_traffic('{QUEUED_SESSION, SWEEP_SESSION, CHECK_SESSION});
     endtask
 
+    // A reset that falls just before the clock edge of a transfer on a port: payload (0),
+    // descriptor (1), east (2) or APB (3). The design's own assertions check that the
+    // logic behind the port is not in reset at that edge.
+    task reset_at_transfer(input bit core, input bit apb, input int port, input int sessions [$]);
+      bit [31:0] rdata;
+      bit        slverr;
+      bit        aborted;
+      bit        offered;
+      if (port == 3) begin
+        post_reset(core, apb, 14.8ns, 40ns, 40ns, 1'b1);
+        apb_access(1'b0, REG_ID, 32'h0, rdata, slverr, aborted, 1'b1);
+        wait_reset_done();
+        offered = apb_cut_access;
+      end
+      else begin
+        bg_enable = 1'b1;
+        offered   = 1'b0;
+        for (int waited = 0; waited < 20000 && !offered; waited++) begin
+          @(negedge clk);
+          #0.2ns;
+          offered = (port == 0) ? pay_tvalid && pay_tready
+                  : (port == 1) ? desc_valid && desc_ready : seg_tvalid && seg_tready;
+        end
+        if (offered)
+          post_reset(core, apb, 0.0, 40ns, 40ns);
+        bg_enable = 1'b0;
+      end
+      if (!offered) begin
+        fail($sformatf("bench: no transfer on port %0d to reset into", port));
+        return;
+      end
+      wait_reset_done();
+      after_reset(core, apb);
+      restore_sessions(sessions);
+      if (!model.sess_valid[CHECK_SESSION])
+        session_random_setup(CHECK_SESSION, STABLE_HANDLE);
+      check_traffic('{CHECK_SESSION});
+      note($sformatf("reset 0.3 ns before the edge of a transfer on port %0d", port));
+    endtask
+
     task test_reset(input bit core, input bit apb);
       int sessions [$];
       reset_setup(sessions);
@@ -1826,6 +1877,12 @@ module tls_record_engine_tb;
           apb_reset_queued_command(delay);
         note("APB reset behind a queued command, BUSY until it has run");
       end
+      if (core) begin
+        for (int port = 0; port < 3; port++)
+          reset_at_transfer(core, apb, port, sessions);
+      end
+      if (apb)
+        reset_at_transfer(core, apb, 3, sessions);
       sweep(core, apb, OP_KEY_INSTALL, 1'b0, 0.917ns, sessions);
       sweep(core, apb, OP_SESSION_SETUP, 1'b1, 3.917ns, sessions);
       random_resets(core, apb, 6, sessions);

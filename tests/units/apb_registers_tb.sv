@@ -52,7 +52,9 @@ module apb_registers_tb;
     logic rst_n       = 1'b0;
     logic apb_presetn = 1'b0;
     logic rst;
+    logic rst_early;
     logic apb_rst;
+    logic apb_rst_early;
 
     always #(CORE_HALF) clk = ~clk;
 
@@ -71,15 +73,17 @@ module apb_registers_tb;
     end
 
     reset_sync u_core_reset (
-        .clk         (clk),
-        .async_rst_n (rst_n),
-        .sync_rst    (rst)
+        .clk            (clk),
+        .async_rst_n    (rst_n),
+        .sync_rst_early (rst_early),
+        .sync_rst       (rst)
     );
 
     reset_sync u_apb_reset (
-        .clk         (apb_pclk),
-        .async_rst_n (apb_presetn),
-        .sync_rst    (apb_rst)
+        .clk            (apb_pclk),
+        .async_rst_n    (apb_presetn),
+        .sync_rst_early (apb_rst_early),
+        .sync_rst       (apb_rst)
     );
 
     // ------------------------------------------------------------------------------
@@ -110,8 +114,10 @@ module apb_registers_tb;
     apb_registers dut (
         .clk                (clk),
         .rst                (rst),
+        .rst_early          (rst_early),
         .apb_pclk           (apb_pclk),
         .apb_rst            (apb_rst),
+        .apb_rst_early      (apb_rst_early),
         .scan_en            (1'b0),
         .apb_psel           (apb_psel),
         .apb_penable        (apb_penable),

@@ -31,6 +31,7 @@ module context_controller_tb;
 
     logic                        clk                     = 1'b0;
     logic                        rst                     = 1'b1;
+    logic                        rst_unit                = 1'b1;
     logic                        scan_en                 = 1'b0;
     logic                        desc_valid              = 1'b0;
     logic                        desc_ready;
@@ -84,11 +85,17 @@ module context_controller_tb;
     logic [AES_CORES-1:0]        aes_result_valid;
     logic [AES_CORES-1:0][127:0] aes_result_block;
 
+    // As behind reset_sync, desc_ready is held off one cycle before the unit resets
+    always @(posedge clk) begin
+        rst_unit <= rst;
+    end
+
     context_controller #(
         .AES_CORES (AES_CORES)
     ) dut (
         .clk                     (clk),
-        .rst                     (rst),
+        .rst                     (rst_unit),
+        .rst_early               (rst | rst_unit),
         .scan_en                 (scan_en),
         .desc_valid              (desc_valid),
         .desc_ready              (desc_ready),

@@ -198,14 +198,14 @@ module record_builder_tb;
     logic [127:0] ghash_y_value;
     logic         ghash_result_valid;
     logic [127:0] ghash_result_value;
-    logic         pay_tvalid;
+    logic         pay_tvalid = 1'b0;
     logic         pay_tready;
     logic [63:0]  pay_tdata;
     logic [7:0]   pay_tkeep;
     logic         pay_tlast;
     logic [7:0]   pay_tuser;
     logic         seg_tvalid;
-    logic         seg_tready;
+    logic         seg_tready = 1'b0;
     logic [63:0]  seg_tdata;
     logic [7:0]   seg_tkeep;
     logic [8:0]   seg_tuser;
@@ -215,6 +215,7 @@ module record_builder_tb;
     record_builder dut (
         .clk                     (clk),
         .rst                     (rst),
+        .rst_early               (rst),
         .scan_en                 (1'b0),
         .portion_valid           (portion_valid),
         .portion_ready           (portion_ready),
