@@ -130,6 +130,9 @@ given below.
                                ``IRQ_STATUS.CORE_RESET`` sets, a busy command ends with
                                ``CMD_STATUS.ERROR``. After the reset every session is invalid,
                                keys are kept, the counters read 0.
+   ``KEY_INSTALL`` cut by      The command ends with ``ERROR``. The handle holds its old key and
+   ``rst_n``                   H or the new pair, never a mix, and can be used without a new
+                               install.
    ``apb_presetn`` low         Accesses completing at the first three ``apb_pclk`` edges finish
                                as usual, and ``apb_pready`` is low after the third edge. APB
                                registers return to their reset values. Traffic on the west and

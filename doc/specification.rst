@@ -102,7 +102,8 @@ A core reset alone has these effects:
 * the descriptor FIFO, the planner, the AES cores, the keystream buffer and the builder empty;
   a segment that was leaving on the east port stops without ``seg_tlast``, and the flow
   generator must start again at a packet boundary;
-* installed keys and hash subkeys stay in their banks and remain usable;
+* installed keys and hash subkeys stay in their banks and remain usable, including the handle of
+  a ``KEY_INSTALL`` that the reset cut (section 5.2);
 * the error counters clear, and the APB side sets ``IRQ_STATUS.CORE_RESET``.
 
 An APB access that starts while ``apb_presetn`` is low, or in the first cycles after it rises, is
@@ -308,7 +309,8 @@ write-back), runs the command, and then accepts descriptors again. The opcodes a
    Opcode Name                 Action
    ====== ==================== ======================================================================
    1      ``KEY_INSTALL``      key handle h gets the key ``DATA0..DATA3``; H = E(K, 0^128) is computed
-                               by an AES core and written to the hash-subkey bank
+                               by an AES core, and the key and H are written to their banks in
+                               the same cycle
    2      ``SESSION_SETUP``    session s gets key handle h, IV ``DATA0..DATA2`` (12 bytes), sequence
                                number ``SEQ_HI:SEQ_LO`` and record offset 0, and becomes valid
    3      ``SESSION_READ``     ``DATA0`` = sequence number bits 63:32, ``DATA1`` = bits 31:0,
@@ -319,9 +321,11 @@ write-back), runs the command, and then accepts descriptors again. The opcodes a
    ====== ==================== ======================================================================
 
 Any other opcode ends at once with ``ERROR`` set and no action. A command that a core reset
-aborts ends with ``ERROR`` set, and its action may be partly done (a key or IV written, the
-session left invalid). A key install changes the key of every session that uses the handle,
-from the next descriptor on.
+aborts ends with ``ERROR`` set, and its action may be partly done (an IV written, the session left
+invalid). A ``KEY_INSTALL`` is never partly done, because its two bank writes fall in one cycle.
+The handle keeps its old key and H or holds the new pair, never a mix, so a session set up on it
+produces valid tags under one of the two keys. Software that needs the new key installs it again.
+A key install changes the key of every session that uses the handle, from the next descriptor on.
 
 6. Errors
 =========

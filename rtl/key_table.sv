@@ -40,13 +40,12 @@ module key_table (
     } install_state_t;
 
     install_state_t install_state;
-    logic           key_write;
-    logic           subkey_write;
+    logic           pair_write;
 
-    // The key is written as the install starts. The AES job E(K, 0) goes out over
-    // the controller's job bus and its result is written as it arrives.
-    assign key_write           = install_valid & (install_state == INSTALL_IDLE);
-    assign subkey_write        = install_result_valid & (install_state == INSTALL_WAIT);
+    // The AES job E(K, 0) goes out over the controller's job bus. The key and its hash
+    // subkey are written together when the result arrives, so a core reset during the
+    // install leaves the handle with its old pair or the new one, never a mix.
+    assign pair_write          = install_result_valid & (install_state == INSTALL_WAIT);
     assign install_job_request = install_state == INSTALL_REQUEST;
     assign install_done        = install_state == INSTALL_DONE;
 
@@ -56,7 +55,7 @@ module key_table (
         end else begin
             case (install_state)
                 INSTALL_IDLE: begin
-                    if (key_write) begin
+                    if (install_valid) begin
                         install_state <= INSTALL_REQUEST;
                     end
                 end
@@ -66,7 +65,7 @@ module key_table (
                     end
                 end
                 INSTALL_WAIT: begin
-                    if (subkey_write) begin
+                    if (pair_write) begin
                         install_state <= INSTALL_DONE;
                     end
                 end
@@ -88,9 +87,9 @@ module key_table (
     sram_256x128 u_key (
         .clk          (clk),
         .scan_en      (scan_en),
-        .chip_enable  (key_write | key_read),
-        .write_enable (key_write),
-        .address      (key_write ? install_handle : key_handle),
+        .chip_enable  (pair_write | key_read),
+        .write_enable (pair_write),
+        .address      (pair_write ? install_handle : key_handle),
         .write_data   (install_key),
         .read_data    (key_read_data)
     );
@@ -99,7 +98,7 @@ module key_table (
         if (rst) begin
             key_capture <= 1'b0;
         end else begin
-            key_capture <= key_read & ~key_write;
+            key_capture <= key_read & ~pair_write;
         end
     end
 
@@ -125,9 +124,9 @@ module key_table (
     sram_256x128 u_hkey (
         .clk          (clk),
         .scan_en      (scan_en),
-        .chip_enable  (subkey_write | subkey_read),
-        .write_enable (subkey_write),
-        .address      (subkey_write ? install_handle : subkey_handle),
+        .chip_enable  (pair_write | subkey_read),
+        .write_enable (pair_write),
+        .address      (pair_write ? install_handle : subkey_handle),
         .write_data   (install_result_block),
         .read_data    (subkey_read_data)
     );
@@ -136,7 +135,7 @@ module key_table (
         if (rst) begin
             subkey_capture <= 1'b0;
         end else begin
-            subkey_capture <= subkey_read & ~subkey_write;
+            subkey_capture <= subkey_read & ~pair_write;
         end
     end
 

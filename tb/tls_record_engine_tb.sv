@@ -207,6 +207,10 @@ module tls_record_engine_tb;
   bit          apb_aborted     = 1'b0;
   bit          apb_cut_access  = 1'b0;
 
+  bit          probe_active    = 1'b0;
+  int          probe_errors    = 0;
+  int          probe_new       = 0;
+  int          probe_old       = 0;
 
   // ------------------------------------------------------------------------------
   // Reporting and random numbers
@@ -330,12 +334,17 @@ module tls_record_engine_tb;
     east_previous = east_present;
   endfunction
 
+  // A probe record counts its wrong beats instead of failing
   function automatic void compare_beat(input east_beat_t expected);
     bit [63:0] mask;
+    bit        wrong;
     for (int i = 0; i < 8; i++)
       mask[8*i +: 8] = {8{expected.keep[i]}};
-    if (((seg_tdata ^ expected.data) & mask) != 64'h0 || seg_tkeep != expected.keep
-        || seg_tuser != expected.user || seg_tlast != expected.last)
+    wrong = ((seg_tdata ^ expected.data) & mask) != 64'h0 || seg_tkeep != expected.keep
+         || seg_tuser != expected.user || seg_tlast != expected.last;
+    if (wrong && probe_active)
+      probe_errors++;
+    else if (wrong)
       fail($sformatf("segment %0d (desc %012h) beat %0d: expected data %016h keep %02h user %03h last %0b, seen %016h keep %02h user %03h last %0b",
                      expected.segment, stim.segment_desc[expected.segment], expected.beat,
                      expected.data & mask, expected.keep, expected.user, expected.last,
@@ -1647,10 +1656,12 @@ module tls_record_engine_tb;
                          op, -offset / 1.0ns, status[2:0]));
       end
 
-      // What the command left behind
+      // What the command left behind. A cut install is probed without installing again.
       if (op == OP_KEY_INSTALL) begin
-        if (apb || aborted || (!slverr && status[2]))
+        if (apb || aborted || (!slverr && status[2])) begin
+          key_probe(SWEEP_HANDLE, key, apb);
           model.key_known[SWEEP_HANDLE] = 1'b0;
+        end
         else if (!slverr && status[1])
           model.key_install(8'(SWEEP_HANDLE), key);
         else if (!slverr)
@@ -1671,6 +1682,63 @@ module tls_record_engine_tb;
       if (!model.sess_valid[CHECK_SESSION])
         session_random_setup(CHECK_SESSION, STABLE_HANDLE);
       check_traffic('{SWEEP_SESSION, CHECK_SESSION});
+    endtask
+
+    // One record of SWEEP_SESSION on a handle, set up again, counting wrong east beats
+    task probe_record(input int handle, output int errors);
+      int length;
+      session_random_setup(SWEEP_SESSION, handle);
+      length       = random_range(ctrl_rng, 1, 100);
+      probe_errors = 0;
+      probe_active = 1'b1;
+      stim.emit(make_desc(SWEEP_SESSION, length + 22, length));
+      wait_idle(400000);
+      probe_active = 1'b0;
+      errors       = probe_errors;
+    endtask
+
+    // After an install that a reset may have cut, the handle must hold either its old
+    // key and hash subkey or the new pair, never a mix. An APB reset clears DATA0 to
+    // DATA3, so a CMD write after it installs the zero key. The model keeps the pair found.
+    task key_probe(input int handle, input bit [127:0] key, input bit apb);
+      bit [1407:0] old_schedule;
+      bit [127:0]  old_hash;
+      bit [127:0]  old_square;
+      int          new_errors;
+      int          zero_errors;
+      int          old_errors;
+      old_schedule = model.key_schedule[handle];
+      old_hash     = model.key_hash[handle];
+      old_square   = model.key_hash_sq[handle];
+      model.key_install(8'(handle), key);
+      probe_record(handle, new_errors);
+      if (new_errors == 0) begin
+        probe_new++;
+        return;
+      end
+
+      zero_errors = 0;
+      if (apb) begin
+        model.key_install(8'(handle), '0);
+        probe_record(handle, zero_errors);
+        if (zero_errors == 0) begin
+          probe_new++;
+          return;
+        end
+      end
+
+      model.key_schedule[handle] = old_schedule;
+      model.key_hash[handle]     = old_hash;
+      model.key_hash_sq[handle]  = old_square;
+      probe_record(handle, old_errors);
+      if (old_errors == 0) begin
+        probe_old++;
+        return;
+      end
+
+      fail($sformatf("handle %0d after a cut KEY_INSTALL holds no whole pair: %0d wrong beats against the new key and H, %0d against the zero key, %0d against the old",
+                     handle, new_errors, zero_errors, old_errors));
+      model.key_known[handle] = 1'b0;
     endtask
 
     task measure_command(input bit [3:0] op, output realtime duration);
@@ -1711,6 +1779,11 @@ module tls_record_engine_tb;
       if (core && !apb)
         note($sformatf("command %0d accepted while rst_n was low at %0d points, each checked for ERROR", op,
                        reset_accepts));
+      if (op == OP_KEY_INSTALL && core && probe_new + probe_old == 0)
+        fail("no KEY_INSTALL was cut by the core reset, so no handle was probed");
+      if (op == OP_KEY_INSTALL)
+        note($sformatf("handle used again without a new install after %0d cut installs: %0d held the new key and H, %0d the old pair",
+                       probe_new + probe_old, probe_new, probe_old));
       bg_enable            = 1'b0;
       stim.gen_segment_max = 16383;
       wait_idle(400000);
