@@ -114,8 +114,9 @@ stall only delays the segments behind it.
 =========
 
 Both resets act at the edges of their own clock, counted from the first edge that samples them
-low (specification section 2.2). The outcome of each reset, alone or together with the other, is
-given below.
+low (specification section 2.2). ``rst_n`` is also the reset of the flow generator's streams and
+the segmenter's input. The outcome of each reset, alone or together with the other, is given
+below.
 
 .. table::
 
@@ -130,6 +131,12 @@ given below.
                                ``IRQ_STATUS.CORE_RESET`` sets, a busy command ends with
                                ``CMD_STATUS.ERROR``. After the reset every session is invalid,
                                keys are kept, the counters read 0.
+   ``rst_n`` low, flow         The flow generator holds ``pay_tvalid`` and ``desc_valid`` low and
+   generator and segmenter     drops every descriptor and beat the engine has not taken: the rest
+                               of a packet in transfer, the packets of accepted descriptors and
+                               the descriptors not yet sent. It starts again with a new
+                               descriptor. The segmenter drops a segment without ``seg_tlast``,
+                               and the next beat with ``seg_tuser[0]`` opens a new segment.
    ``KEY_INSTALL`` cut by      The command ends with ``ERROR``. The handle holds its old key and
    ``rst_n``                   H or the new pair, never a mix, and can be used without a new
                                install.

@@ -54,6 +54,7 @@ A testbench uses ``engine.Engine`` as shown below. A west payload stream is a ``
    ``key_install(handle, key)``        installs a key and derives H = E(K, 0^128)
    ``session_setup(s, handle, iv, q)`` makes session s valid at record offset 0, sequence q
    ``session_close(s)``                makes session s invalid
+   ``core_reset()``                    every session invalid, counters cleared, keys kept
    ``preview(descriptor)``             portions the flow generator must send, without side effects
    ``run(descriptor, west)``           takes the pieces from ``west``, returns portions and beats
    ``session_read(s)``                 valid bit, key handle, sequence, record offset and length
@@ -104,6 +105,8 @@ below.
    Case                           Content
    ============================== ================================================================
    ``whole_records``              one record per segment, then two records in one segment
+   ``core_reset``                 a reset inside a piece, a dropped descriptor, a new setup on
+                                  the key installed before the reset
    ``split_record``               one record over segments of 60, 40 and 22 bytes
    ``record_length_change``       a later descriptor's record length applies to new records only
    ``tag_carried``                segments ending on the last plaintext byte and inside the tag
@@ -127,7 +130,7 @@ case and closes with ``N passed, M failed``. A case fails on any mismatch, and a
 line it cannot parse, so an unknown field or a missing file is never skipped. The run takes about
 one second.
 
-All 22 cases pass. To see the check fail, the tag of Test Case 3 was changed in its last digit
+All 23 cases pass. To see the check fail, the tag of Test Case 3 was changed in its last digit
 from ``...fab4`` to ``...fab5``, and the run reported ``FAIL gcm_mcgrew_viega.txt:test_case_3`` and
 ``21 passed, 1 failed`` with exit status 2 from make. The file was then restored and passes again.
 An unknown line in a copy of a case file and a missing file each gave ``ERROR`` and a failing run.
@@ -148,6 +151,9 @@ do the same or the model must be changed.
   a piece with ``pay_tlast`` on a later beat. ``ERR_LENGTH`` counts once per piece.
 * ``SEQ_WRAPS`` counts when the record with sequence number 2^64 - 1 completes.
 * ``SESSION_SETUP`` sets the record length read back by ``SESSION_READ`` to 0.
+* A core reset leaves the stored session fields in place, so ``SESSION_READ`` shows them with the
+  valid bit clear. The packets and descriptors that the flow generator still owed are dropped
+  with the reset and never reach the model.
 * When a key install falls inside a record, each keystream block uses the key of the segment that
   processes its first byte, each full block is hashed with the H of the segment that completes it,
   M comes from the segment where the record starts, and the last block uses the H of the segment

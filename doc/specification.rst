@@ -95,13 +95,18 @@ handshake between the domains.
                                                      needs one
    ================ ================================ =========================================
 
-A core reset alone has these effects:
+``rst_n`` is also the reset of the flow generator's payload and descriptor streams and of the
+segmenter's input. While it is low, the flow generator holds ``pay_tvalid`` and ``desc_valid``
+low and discards every descriptor and payload beat that the engine has not taken, including the
+rest of a packet in transfer and the packets of descriptors already accepted. After the reset it
+starts again with a new descriptor and its packets. The segmenter discards a segment whose
+``seg_tlast`` it has not seen, and the next beat with ``seg_tuser[0]`` set opens a new segment. A
+core reset alone has these effects:
 
 * every session becomes invalid (the 256 session-valid flip-flops clear), and a command that
   was running is aborted with ``CMD_STATUS.ERROR``;
-* the descriptor FIFO, the planner, the AES cores, the keystream buffer and the builder empty;
-  a segment that was leaving on the east port stops without ``seg_tlast``, and the flow
-  generator must start again at a packet boundary;
+* the descriptor FIFO, the planner, the AES cores, the keystream buffer and the builder empty,
+  and a segment that was leaving on the east port stops without ``seg_tlast``;
 * installed keys and hash subkeys stay in their banks and remain usable, including the handle of
   a ``KEY_INSTALL`` that the reset cut (section 5.2);
 * the error counters clear, and the APB side sets ``IRQ_STATUS.CORE_RESET``.

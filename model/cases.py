@@ -17,6 +17,7 @@ STATEMENTS = {
     "setup":      ({"session", "handle", "iv", "sequence"}, set()),
     "close":      ({"session"}, set()),
     "clear":      (set(), set()),
+    "reset":      (set(), set()),
     "descriptor": (set(), {"session", "segment", "record", "reserved", "word"}),
     "portion":    ({"first", "last", "piece"}, {"seq", "sent", "user", "drop"}),
     "segment":    (set(), {"length", "bytes", "none"}),

@@ -134,6 +134,8 @@ def check_layout(case, failures):
             model.session_close(attributes["session"])
         elif name == "clear":
             model.clear_counters()
+        elif name == "reset":
+            model.core_reset()
         elif name == "counters":
             expected = dict(zip(engine.COUNTER_NAMES, (attributes["desc"], attributes["session"],
                             attributes["length"], attributes["user"], attributes["wraps"])))

@@ -251,6 +251,18 @@ class Engine:
     def clear_counters(self):
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
 
+    def core_reset(self):
+        """rst_n: every session becomes invalid and the counters clear, keys are kept.
+
+        The flow generator discards the descriptors and packets it still owes, so the caller
+        starts a new west stream. A key install that the reset cuts leaves the old key and
+        hash subkey or the new pair, which the caller models by calling key_install or not.
+        """
+        for state in self.sessions:
+            state.valid = False
+            state.context = None
+        self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+
     def session_read(self, session):
         state = self.sessions[session]
         return {"valid": int(state.valid), "handle": state.handle, "sequence": state.sequence,

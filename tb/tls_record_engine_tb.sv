@@ -211,6 +211,8 @@ module tls_record_engine_tb;
   int          probe_errors    = 0;
   int          probe_new       = 0;
   int          probe_old       = 0;
+  bit          east_open       = 1'b0;
+  bit          open_at_reset   = 1'b0;
 
   // ------------------------------------------------------------------------------
   // Reporting and random numbers
@@ -360,8 +362,11 @@ module tls_record_engine_tb;
                cycle, desc_valid, desc_ready, desc_data, pay_tvalid, pay_tready, pay_tdata, pay_tkeep, pay_tlast,
                pay_tuser, seg_tvalid, seg_tready, seg_tdata, seg_tkeep, seg_tuser, seg_tlast);
     if (!rst_n) begin
-      if (low_count == 0)
+      if (low_count == 0) begin
+        open_at_reset = east_open;
+        east_open     = 1'b0;
         flush_core();
+      end
       // The core takes transfers up to the third edge after rst_n falls and drives the
       // ready outputs and seg_tvalid low from that edge, so they are seen low from the fourth
       if ($realtime - core_fall_time > 3.0 * period_ns * 1ns && (desc_ready || pay_tready || seg_tvalid))
@@ -460,6 +465,7 @@ module tls_record_engine_tb;
           fail("east beat changed while waiting for seg_tready");
         if (seg_tready) begin
           east_waiting  = 1'b0;
+          east_open     = (east_open || seg_tuser[0]) && !seg_tlast;
           last_progress = cycle;
           if (stim.exp_q.size() > 0)
             compare_beat(stim.exp_q.pop_front());
@@ -1736,8 +1742,9 @@ module tls_record_engine_tb;
         return;
       end
 
-      fail($sformatf("handle %0d after a cut KEY_INSTALL holds no whole pair: %0d wrong beats against the new key and H, %0d against the zero key, %0d against the old",
-                     handle, new_errors, zero_errors, old_errors));
+      fail($sformatf("handle %0d after a cut KEY_INSTALL holds no whole pair: %0d wrong beats against the new key and H, %0d against the old%s",
+                     handle, new_errors, old_errors,
+                     apb ? $sformatf(", %0d against the zero key", zero_errors) : ""));
       model.key_known[handle] = 1'b0;
     endtask
 
@@ -1923,7 +1930,38 @@ module tls_record_engine_tb;
       if (!model.sess_valid[CHECK_SESSION])
         session_random_setup(CHECK_SESSION, STABLE_HANDLE);
       check_traffic('{CHECK_SESSION});
-      note($sformatf("reset 0.3 ns before the edge of a transfer on port %0d", port));
+      note($sformatf("reset just before the edge of a transfer on port %0d", port));
+    endtask
+
+    // A core reset with four descriptors accepted, the first packet half sent and its
+    // segment open on the east port. Everything after the reset starts afresh.
+    task reset_mid_packet(input bit apb, input int sessions [$]);
+      int first;
+      int waited;
+      wait_idle(400000);
+      session_random_setup(CHECK_SESSION, STABLE_HANDLE);
+      first = stim.acc_cycle.size();
+      for (int i = 0; i < 4; i++)
+        stim.emit(make_desc(CHECK_SESSION, 1200, 2000));
+      waited = 0;
+      while ((stim.acc_cycle[first + 75] < 0 || stim.pending_desc[CHECK_SESSION] > 0) && waited < STALL_LIMIT) begin
+        @(posedge clk);
+        waited++;
+      end
+      random_delay(0, 2);
+      if (stim.acc_cycle[first + 149] >= 0 || stim.pending_desc[CHECK_SESSION] > 0 || !east_open)
+        fail($sformatf("bench: reset not in mid-packet (beat 150 taken %0b, %0d descriptors waiting, east open %0b)",
+                       stim.acc_cycle[first + 149] >= 0, stim.pending_desc[CHECK_SESSION], east_open));
+      post_reset(1'b1, apb, 0.0, 40ns, 40ns);
+      wait_reset_done();
+      if (!open_at_reset)
+        fail("bench: the east segment was not open when the reset came");
+      after_reset(1'b1, apb);
+      restore_sessions(sessions);
+      if (!model.sess_valid[CHECK_SESSION])
+        session_random_setup(CHECK_SESSION, STABLE_HANDLE);
+      check_traffic('{CHECK_SESSION, CHECK_SESSION});
+      note("core reset in mid-packet with four descriptors accepted, new descriptors start afresh");
     endtask
 
     task test_reset(input bit core, input bit apb);
@@ -1953,6 +1991,7 @@ module tls_record_engine_tb;
       if (core) begin
         for (int port = 0; port < 3; port++)
           reset_at_transfer(core, apb, port, sessions);
+        reset_mid_packet(apb, sessions);
       end
       if (apb)
         reset_at_transfer(core, apb, 3, sessions);
