@@ -11,7 +11,8 @@ TLS Record Engine Design Review Table
 
 The architecture was reviewed against the requirements before design work, and the plan was
 corrected for every finding (DR-1 to DR-8). The rows SP-1 onwards were found while the
-specification, the reference model and the context-pipeline model were written. Each row names the
+specification, the reference model and the context-pipeline model were written, and the rows SR-4
+to SR-6 concern the resets. SR-4 and SR-5 failed their tests before the fix. Each row names the
 testbench run or directed test, or the flow run, that covers it. Severity is high where the
 engine would send wrong bytes or miss a locked target, and medium where a target or a rule of use
 is at risk.
@@ -76,4 +77,20 @@ is at risk.
    SP-9  low      In the context model, the rule that a write- Kept for the fixed bank timing; the model    Murphi model, fault 3
                   back wins the bank cycle protects no data,   records that a fault there is masked.
                   because forwarding covers the same case.
+   SR-4  high     The reset synchronizer cleared its flops     Three plain flops synchronize assertion too. run reset_core,
+                  asynchronously, so the reset reached the     The second stage holds pay_tready,           reset_apb, reset_both;
+                  other flops' D inputs at any time, and some  desc_ready, seg_tvalid, apb_pready and new   assertions in
+                  control flops could take it one edge before  crossing handshakes off one edge before the  record_builder,
+                  others. A ready output still high at the     third resets the state. Metastability stays  context_controller,
+                  first edge completed a transfer into logic   in the first stage, which no RTL run can     apb_registers
+                  already in reset.                            show.
+   SR-5  high     A core reset between a key install's key     Key and H are written in one cycle, when     run reset_core, cut
+                  write and its hash-subkey write left the new E(K, 0) returns. A cut install leaves the    installs probed
+                  key with the old H. A session set up on the  old pair or the new one, and keys still      without a new install
+                  handle was accepted and every tag was wrong. survive a core reset.
+   SR-6  medium   A core reset in mid-packet left the flow     Rule of use: rst_n also resets the flow      run reset_core and
+                  generator owing beats of accepted            generator's streams and the segmenter's      reset_both, model case
+                  descriptors and the segmenter holding a      input, which drop what is open and restart   core_reset
+                  segment without its end, with no recovery    with a new descriptor. The engine already
+                  defined.                                     empties every queue in a core reset.
    ===== ======== ============================================ ============================================ ========================
