@@ -65,8 +65,20 @@ The two clocks are asynchronous to each other.
 ----------
 
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both are active low and
-asserted asynchronously. Each is synchronized into its own domain by a two-flop reset
-synchronizer, and every other flip-flop uses a synchronous reset of control state only.
+asynchronous to the clocks. Each is synchronized into its own domain by a reset synchronizer of
+three plain flip-flops, which synchronizes assertion as well as release, so that every flip-flop
+of a domain enters and leaves reset at the same clock edge. Every other flip-flop uses a
+synchronous reset of control state only. The clock of a domain must run while its reset is low.
+
+A reset takes effect at rising edges of the domain's clock, counted from the first edge that
+samples it low (an edge close to the change may see either level). Up to and including the third
+edge the domain takes transfers as usual, so a transfer completed there is taken by logic that is
+not yet in reset and is then lost with the rest of the state. At the third edge the domain drives
+its ready outputs low (``pay_tready``, ``desc_ready`` and ``seg_tvalid`` in the core,
+``apb_pready`` on the APB side) and starts no new command or counter handshake across the domain
+crossing. From the fourth edge its state is reset. After the reset rises, the ready outputs stay
+low until the fourth edge that samples it high has passed. No port therefore completes a transfer
+at an edge where the logic behind it is in reset.
 
 The minimum lengths below cover the synchronizers, the pipelines behind them and the command
 handshake between the domains.
@@ -78,23 +90,29 @@ handshake between the domains.
    ================ ================================ =========================================
    ``rst_n``        40 ns (4 ``apb_pclk`` periods)   the APB side must see the core reset to
                                                      abort a command and flag lost sessions
-   ``apb_presetn``  40 ns (4 ``apb_pclk`` periods)   two synchronizer stages and the command
-                                                     handshake of the APB side
+   ``apb_presetn``  40 ns (4 ``apb_pclk`` periods)   at least three reset edges of the APB
+                                                     side, of which the command handshake
+                                                     needs one
    ================ ================================ =========================================
 
-While ``rst_n`` is low, and for two ``clk`` cycles after it rises, the core holds ``pay_tready``,
-``desc_ready`` and ``seg_tvalid`` low. A core reset alone has these effects:
+``rst_n`` is also the reset of the flow generator's payload and descriptor streams and of the
+segmenter's input. While it is low, the flow generator holds ``pay_tvalid`` and ``desc_valid``
+low and discards every descriptor and payload beat that the engine has not taken, including the
+rest of a packet in transfer and the packets of descriptors already accepted. After the reset it
+starts again with a new descriptor and its packets. The segmenter discards a segment whose
+``seg_tlast`` it has not seen, and the next beat with ``seg_tuser[0]`` set opens a new segment. A
+core reset alone has these effects:
 
 * every session becomes invalid (the 256 session-valid flip-flops clear), and a command that
   was running is aborted with ``CMD_STATUS.ERROR``;
-* the descriptor FIFO, the planner, the AES cores, the keystream buffer and the builder empty;
-  a segment that was leaving on the east port stops without ``seg_tlast``, and the flow
-  generator must start again at a packet boundary;
-* installed keys and hash subkeys stay in their banks and remain usable;
+* the descriptor FIFO, the planner, the AES cores, the keystream buffer and the builder empty,
+  and a segment that was leaving on the east port stops without ``seg_tlast``;
+* installed keys and hash subkeys stay in their banks and remain usable, including the handle of
+  a ``KEY_INSTALL`` that the reset cut (section 5.2);
 * the error counters clear, and the APB side sets ``IRQ_STATUS.CORE_RESET``.
 
-While ``apb_presetn`` is low, ``apb_pready`` is low. An access that starts in the first cycles
-after it rises is held with wait states until the APB side is out of reset. An APB reset alone
+An APB access that starts while ``apb_presetn`` is low, or in the first cycles after it rises, is
+held with wait states until the APB side is out of reset. An APB reset alone
 clears the APB registers (``IRQ_ENABLE``, ``IRQ_STATUS``, ``DATA0`` to ``DATA3``, ``SEQ_LO``,
 ``SEQ_HI``) and leaves the core and its traffic untouched. A command that had reached the core
 still runs to its end, and a new command waits (``CMD_STATUS.BUSY``) until it has.
@@ -296,7 +314,8 @@ write-back), runs the command, and then accepts descriptors again. The opcodes a
    Opcode Name                 Action
    ====== ==================== ======================================================================
    1      ``KEY_INSTALL``      key handle h gets the key ``DATA0..DATA3``; H = E(K, 0^128) is computed
-                               by an AES core and written to the hash-subkey bank
+                               by an AES core, and the key and H are written to their banks in
+                               the same cycle
    2      ``SESSION_SETUP``    session s gets key handle h, IV ``DATA0..DATA2`` (12 bytes), sequence
                                number ``SEQ_HI:SEQ_LO`` and record offset 0, and becomes valid
    3      ``SESSION_READ``     ``DATA0`` = sequence number bits 63:32, ``DATA1`` = bits 31:0,
@@ -307,9 +326,11 @@ write-back), runs the command, and then accepts descriptors again. The opcodes a
    ====== ==================== ======================================================================
 
 Any other opcode ends at once with ``ERROR`` set and no action. A command that a core reset
-aborts ends with ``ERROR`` set, and its action may be partly done (a key or IV written, the
-session left invalid). A key install changes the key of every session that uses the handle,
-from the next descriptor on.
+aborts ends with ``ERROR`` set, and its action may be partly done (an IV written, the session left
+invalid). A ``KEY_INSTALL`` is never partly done, because its two bank writes fall in one cycle.
+The handle keeps its old key and H or holds the new pair, never a mix, so a session set up on it
+produces valid tags under one of the two keys. Software that needs the new key installs it again.
+A key install changes the key of every session that uses the handle, from the next descriptor on.
 
 6. Errors
 =========

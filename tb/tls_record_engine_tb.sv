@@ -199,11 +199,20 @@ module tls_record_engine_tb;
   int          cpb_records     = 0;
 
   realtime     apb_rise_time   = 0.0;
+  realtime     apb_fall_time   = 0.0;
   realtime     core_fall_time  = 0.0;
   realtime     core_rise_time  = 0.0;
   int          reset_accepts   = 0;
   bit          apb_low_seen    = 1'b0;
   bit          apb_aborted     = 1'b0;
+  bit          apb_cut_access  = 1'b0;
+
+  bit          probe_active    = 1'b0;
+  int          probe_errors    = 0;
+  int          probe_new       = 0;
+  int          probe_old       = 0;
+  bit          east_open       = 1'b0;
+  bit          open_at_reset   = 1'b0;
 
   // ------------------------------------------------------------------------------
   // Reporting and random numbers
@@ -327,12 +336,17 @@ module tls_record_engine_tb;
     east_previous = east_present;
   endfunction
 
+  // A probe record counts its wrong beats instead of failing
   function automatic void compare_beat(input east_beat_t expected);
     bit [63:0] mask;
+    bit        wrong;
     for (int i = 0; i < 8; i++)
       mask[8*i +: 8] = {8{expected.keep[i]}};
-    if (((seg_tdata ^ expected.data) & mask) != 64'h0 || seg_tkeep != expected.keep
-        || seg_tuser != expected.user || seg_tlast != expected.last)
+    wrong = ((seg_tdata ^ expected.data) & mask) != 64'h0 || seg_tkeep != expected.keep
+         || seg_tuser != expected.user || seg_tlast != expected.last;
+    if (wrong && probe_active)
+      probe_errors++;
+    else if (wrong)
       fail($sformatf("segment %0d (desc %012h) beat %0d: expected data %016h keep %02h user %03h last %0b, seen %016h keep %02h user %03h last %0b",
                      expected.segment, stim.segment_desc[expected.segment], expected.beat,
                      expected.data & mask, expected.keep, expected.user, expected.last,
@@ -348,9 +362,14 @@ module tls_record_engine_tb;
                cycle, desc_valid, desc_ready, desc_data, pay_tvalid, pay_tready, pay_tdata, pay_tkeep, pay_tlast,
                pay_tuser, seg_tvalid, seg_tready, seg_tdata, seg_tkeep, seg_tuser, seg_tlast);
     if (!rst_n) begin
-      if (low_count == 0)
+      if (low_count == 0) begin
+        open_at_reset = east_open;
+        east_open     = 1'b0;
         flush_core();
-      if (low_count > 0 && $realtime - core_fall_time > period_ns * 1ns && (desc_ready || pay_tready || seg_tvalid))
+      end
+      // The core takes transfers up to the third edge after rst_n falls and drives the
+      // ready outputs and seg_tvalid low from that edge, so they are seen low from the fourth
+      if ($realtime - core_fall_time > 3.0 * period_ns * 1ns && (desc_ready || pay_tready || seg_tvalid))
         fail($sformatf("ready or valid high in core reset (desc_ready %0b pay_tready %0b seg_tvalid %0b)",
                        desc_ready, pay_tready, seg_tvalid));
       low_count++;
@@ -364,8 +383,8 @@ module tls_record_engine_tb;
       rise_count = rise_count + 1;
 
       // A value seen at this edge was driven since the edge before, which must be at least
-      // two cycles after rst_n rose
-      if ($realtime < core_rise_time + 3.0 * period_ns * 1ns && (desc_ready || pay_tready || seg_tvalid))
+      // three cycles after rst_n rose
+      if ($realtime < core_rise_time + 4.0 * period_ns * 1ns && (desc_ready || pay_tready || seg_tvalid))
         fail($sformatf("ready or valid driven high %0.3f ns after rst_n rose, seen at edge %0d after it",
                        ($realtime - core_rise_time) / 1.0ns - period_ns, rise_count));
 
@@ -446,6 +465,7 @@ module tls_record_engine_tb;
           fail("east beat changed while waiting for seg_tready");
         if (seg_tready) begin
           east_waiting  = 1'b0;
+          east_open     = (east_open || seg_tuser[0]) && !seg_tlast;
           last_progress = cycle;
           if (stim.exp_q.size() > 0)
             compare_beat(stim.exp_q.pop_front());
@@ -483,6 +503,9 @@ module tls_record_engine_tb;
 
   always @(posedge apb_presetn)
     apb_rise_time = $realtime;
+
+  always @(negedge apb_presetn)
+    apb_fall_time = $realtime;
 
   always @(negedge rst_n)
     core_fall_time = $realtime;
@@ -603,8 +626,11 @@ module tls_record_engine_tb;
       $display("APB t=%0.3fns presetn %0b psel %0b penable %0b pwrite %0b paddr %03h pwdata %08h pready %0b pslverr %0b prdata %08h",
                now_ns(), apb_presetn, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pready,
                apb_pslverr, apb_prdata);
-    if (!apb_presetn && apb_low_seen && apb_pready)
+    // As in the core, an access can complete up to the third edge after apb_presetn falls
+    if (!apb_presetn && $realtime - apb_fall_time > 30ns && apb_pready)
       fail("apb_pready high in APB reset");
+    if (!apb_presetn && !apb_low_seen)
+      apb_cut_access = apb_psel && apb_penable && apb_pready;
     apb_low_seen = !apb_presetn;
   end
 
@@ -1636,10 +1662,12 @@ module tls_record_engine_tb;
                          op, -offset / 1.0ns, status[2:0]));
       end
 
-      // What the command left behind
+      // What the command left behind. A cut install is probed without installing again.
       if (op == OP_KEY_INSTALL) begin
-        if (apb || aborted || (!slverr && status[2]))
+        if (apb || aborted || (!slverr && status[2])) begin
+          key_probe(SWEEP_HANDLE, key, apb);
           model.key_known[SWEEP_HANDLE] = 1'b0;
+        end
         else if (!slverr && status[1])
           model.key_install(8'(SWEEP_HANDLE), key);
         else if (!slverr)
@@ -1660,6 +1688,64 @@ module tls_record_engine_tb;
       if (!model.sess_valid[CHECK_SESSION])
         session_random_setup(CHECK_SESSION, STABLE_HANDLE);
       check_traffic('{SWEEP_SESSION, CHECK_SESSION});
+    endtask
+
+    // One record of SWEEP_SESSION on a handle, set up again, counting wrong east beats
+    task probe_record(input int handle, output int errors);
+      int length;
+      session_random_setup(SWEEP_SESSION, handle);
+      length       = random_range(ctrl_rng, 1, 100);
+      probe_errors = 0;
+      probe_active = 1'b1;
+      stim.emit(make_desc(SWEEP_SESSION, length + 22, length));
+      wait_idle(400000);
+      probe_active = 1'b0;
+      errors       = probe_errors;
+    endtask
+
+    // After an install that a reset may have cut, the handle must hold either its old
+    // key and hash subkey or the new pair, never a mix. An APB reset clears DATA0 to
+    // DATA3, so a CMD write after it installs the zero key. The model keeps the pair found.
+    task key_probe(input int handle, input bit [127:0] key, input bit apb);
+      bit [1407:0] old_schedule;
+      bit [127:0]  old_hash;
+      bit [127:0]  old_square;
+      int          new_errors;
+      int          zero_errors;
+      int          old_errors;
+      old_schedule = model.key_schedule[handle];
+      old_hash     = model.key_hash[handle];
+      old_square   = model.key_hash_sq[handle];
+      model.key_install(8'(handle), key);
+      probe_record(handle, new_errors);
+      if (new_errors == 0) begin
+        probe_new++;
+        return;
+      end
+
+      zero_errors = 0;
+      if (apb) begin
+        model.key_install(8'(handle), '0);
+        probe_record(handle, zero_errors);
+        if (zero_errors == 0) begin
+          probe_new++;
+          return;
+        end
+      end
+
+      model.key_schedule[handle] = old_schedule;
+      model.key_hash[handle]     = old_hash;
+      model.key_hash_sq[handle]  = old_square;
+      probe_record(handle, old_errors);
+      if (old_errors == 0) begin
+        probe_old++;
+        return;
+      end
+
+      fail($sformatf("handle %0d after a cut KEY_INSTALL holds no whole pair: %0d wrong beats against the new key and H, %0d against the old%s",
+                     handle, new_errors, old_errors,
+                     apb ? $sformatf(", %0d against the zero key", zero_errors) : ""));
+      model.key_known[handle] = 1'b0;
     endtask
 
     task measure_command(input bit [3:0] op, output realtime duration);
@@ -1700,6 +1786,11 @@ module tls_record_engine_tb;
       if (core && !apb)
         note($sformatf("command %0d accepted while rst_n was low at %0d points, each checked for ERROR", op,
                        reset_accepts));
+      if (op == OP_KEY_INSTALL && core && probe_new + probe_old == 0)
+        fail("no KEY_INSTALL was cut by the core reset, so no handle was probed");
+      if (op == OP_KEY_INSTALL)
+        note($sformatf("handle used again without a new install after %0d cut installs: %0d held the new key and H, %0d the old pair",
+                       probe_new + probe_old, probe_new, probe_old));
       bg_enable            = 1'b0;
       stim.gen_segment_max = 16383;
       wait_idle(400000);
@@ -1802,6 +1893,77 @@ module tls_record_engine_tb;
       check_traffic('{QUEUED_SESSION, SWEEP_SESSION, CHECK_SESSION});
     endtask
 
+    // A reset that falls just before the clock edge of a transfer on a port: payload (0),
+    // descriptor (1), east (2) or APB (3). The design's own assertions check that the
+    // logic behind the port is not in reset at that edge.
+    task reset_at_transfer(input bit core, input bit apb, input int port, input int sessions [$]);
+      bit [31:0] rdata;
+      bit        slverr;
+      bit        aborted;
+      bit        offered;
+      if (port == 3) begin
+        post_reset(core, apb, 14.8ns, 40ns, 40ns, 1'b1);
+        apb_access(1'b0, REG_ID, 32'h0, rdata, slverr, aborted, 1'b1);
+        wait_reset_done();
+        offered = apb_cut_access;
+      end
+      else begin
+        bg_enable = 1'b1;
+        offered   = 1'b0;
+        for (int waited = 0; waited < 20000 && !offered; waited++) begin
+          @(negedge clk);
+          #0.2ns;
+          offered = (port == 0) ? pay_tvalid && pay_tready
+                  : (port == 1) ? desc_valid && desc_ready : seg_tvalid && seg_tready;
+        end
+        if (offered)
+          post_reset(core, apb, 0.0, 40ns, 40ns);
+        bg_enable = 1'b0;
+      end
+      if (!offered) begin
+        fail($sformatf("bench: no transfer on port %0d to reset into", port));
+        return;
+      end
+      wait_reset_done();
+      after_reset(core, apb);
+      restore_sessions(sessions);
+      if (!model.sess_valid[CHECK_SESSION])
+        session_random_setup(CHECK_SESSION, STABLE_HANDLE);
+      check_traffic('{CHECK_SESSION});
+      note($sformatf("reset just before the edge of a transfer on port %0d", port));
+    endtask
+
+    // A core reset with four descriptors accepted, the first packet half sent and its
+    // segment open on the east port. Everything after the reset starts afresh.
+    task reset_mid_packet(input bit apb, input int sessions [$]);
+      int first;
+      int waited;
+      wait_idle(400000);
+      session_random_setup(CHECK_SESSION, STABLE_HANDLE);
+      first = stim.acc_cycle.size();
+      for (int i = 0; i < 4; i++)
+        stim.emit(make_desc(CHECK_SESSION, 1200, 2000));
+      waited = 0;
+      while ((stim.acc_cycle[first + 75] < 0 || stim.pending_desc[CHECK_SESSION] > 0) && waited < STALL_LIMIT) begin
+        @(posedge clk);
+        waited++;
+      end
+      random_delay(0, 2);
+      if (stim.acc_cycle[first + 149] >= 0 || stim.pending_desc[CHECK_SESSION] > 0 || !east_open)
+        fail($sformatf("bench: reset not in mid-packet (beat 150 taken %0b, %0d descriptors waiting, east open %0b)",
+                       stim.acc_cycle[first + 149] >= 0, stim.pending_desc[CHECK_SESSION], east_open));
+      post_reset(1'b1, apb, 0.0, 40ns, 40ns);
+      wait_reset_done();
+      if (!open_at_reset)
+        fail("bench: the east segment was not open when the reset came");
+      after_reset(1'b1, apb);
+      restore_sessions(sessions);
+      if (!model.sess_valid[CHECK_SESSION])
+        session_random_setup(CHECK_SESSION, STABLE_HANDLE);
+      check_traffic('{CHECK_SESSION, CHECK_SESSION});
+      note("core reset in mid-packet with four descriptors accepted, new descriptors start afresh");
+    endtask
+
     task test_reset(input bit core, input bit apb);
       int sessions [$];
       reset_setup(sessions);
@@ -1826,6 +1988,13 @@ module tls_record_engine_tb;
           apb_reset_queued_command(delay);
         note("APB reset behind a queued command, BUSY until it has run");
       end
+      if (core) begin
+        for (int port = 0; port < 3; port++)
+          reset_at_transfer(core, apb, port, sessions);
+        reset_mid_packet(apb, sessions);
+      end
+      if (apb)
+        reset_at_transfer(core, apb, 3, sessions);
       sweep(core, apb, OP_KEY_INSTALL, 1'b0, 0.917ns, sessions);
       sweep(core, apb, OP_SESSION_SETUP, 1'b1, 3.917ns, sessions);
       random_resets(core, apb, 6, sessions);
