@@ -123,7 +123,9 @@ still runs to its end, and a new command waits (``CMD_STATUS.BUSY``) until it ha
 Two modes are signed off. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift`` both
 are 1, ``clk`` runs at 100 MHz, the SRAM chip enables are held off and every clock gate is open.
 Full scan uses the ``SDFH`` flops of the PDK, in one chain group per clock domain. The reset and
-crossing synchronizers are kept out of the chains.
+crossing synchronizers are kept out of the chains. The
+synchronizers' outputs do not reset the domains while ``test_mode`` is 1, so that no flop outside
+a chain can change the state of the chained ones.
 
 3. Ports
 ========

@@ -14,7 +14,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets \
                      -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 
-export HOLD_SLACK_MARGIN      = 20
+# The SDC already holds 8 ps of hold uncertainty. A margin of 20 ps gave every
+# SI link between flops on one leaf (about 16 ps of slack at FF) a buffer.
+export HOLD_SLACK_MARGIN      = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 

@@ -16,9 +16,9 @@ if {$scan_en_net eq "NULL"} {
     utl::error FLW 921 "Port scan_en has no net."
 }
 
-# sync_2ff names its flops stage1 and sync_out, reset_sync stage1_n and stage2_n.
+# sync_2ff names its flops stage1 and sync_out, reset_sync stage1_n to stage3_n.
 proc is_synchronizer {name} {
-    return [regexp {\.(stage1|sync_out|stage1_n|stage2_n)(\$|$)} $name]
+    return [regexp {\.(stage1|sync_out|stage1_n|stage2_n|stage3_n)(\$|$)} $name]
 }
 
 proc connect_by_name {inst pin net} {

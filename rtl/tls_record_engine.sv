@@ -61,20 +61,31 @@ module tls_record_engine #(
     logic rst_early;
     logic apb_rst;
     logic apb_rst_early;
+    logic core_sync_rst;
+    logic core_sync_rst_early;
+    logic apb_sync_rst;
+    logic apb_sync_rst_early;
 
     reset_sync u_core_reset_sync (
         .clk            (clk),
         .async_rst_n    (rst_n),
-        .sync_rst_early (rst_early),
-        .sync_rst       (rst)
+        .sync_rst_early (core_sync_rst_early),
+        .sync_rst       (core_sync_rst)
     );
 
     reset_sync u_apb_reset_sync (
         .clk            (apb_pclk),
         .async_rst_n    (apb_presetn),
-        .sync_rst_early (apb_rst_early),
-        .sync_rst       (apb_rst)
+        .sync_rst_early (apb_sync_rst_early),
+        .sync_rst       (apb_sync_rst)
     );
+
+    // The reset synchronizers stay out of the scan chains, so test mode holds the
+    // domain resets off and leaves every other flop to the chains.
+    assign rst           = core_sync_rst & ~test_mode;
+    assign rst_early     = core_sync_rst_early & ~test_mode;
+    assign apb_rst       = apb_sync_rst & ~test_mode;
+    assign apb_rst_early = apb_sync_rst_early & ~test_mode;
 
     // The chains are stitched after placement and replace these ties.
     assign scan_out = 9'd0;

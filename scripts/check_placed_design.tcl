@@ -346,7 +346,7 @@ check "pins" {
 # ------------------------------------------------------------------------------
 
 proc is_synchronizer {name} {
-    return [regexp {\.(stage1|sync_out|stage1_n|stage2_n)(\$|$)} $name]
+    return [regexp {\.(stage1|sync_out|stage1_n|stage2_n|stage3_n)(\$|$)} $name]
 }
 
 # The driving pin of a net, looking back through buffers. Inverters are counted.
