@@ -11,7 +11,8 @@ TLS Record Engine Design Review Table
 
 The architecture was reviewed against the requirements before design work, and the plan was
 corrected for every finding (DR-1 to DR-8). The rows SP-1 onwards were found while the
-specification, the reference model and the context-pipeline model were written. Each row names the
+specification, the reference model and the context-pipeline model were written, and the rows SR-1
+onwards were checked with directed tests against the finished RTL. Each row names the
 testbench run or directed test, or the flow run, that covers it. Severity is high where the
 engine would send wrong bytes or miss a locked target, and medium where a target or a rule of use
 is at risk.
@@ -76,4 +77,8 @@ is at risk.
    SP-9  low      In the context model, the rule that a write- Kept for the fixed bank timing; the model    Murphi model, fault 3
                   back wins the bank cycle protects no data,   records that a fault there is masked.
                   because forwarding covers the same case.
+   SR-2  high     A record left open while a session on        None needed. L·H is never kept alone,        run context, test SR-2
+                  another key starts or ends a record of       because bank 1 holds each session's mask
+                  another length must still be tagged with its M = E(K, J0) XOR L·H (SP-3), which is saved
+                  own L·H.                                     and restored with the rest of the context.
    ===== ======== ============================================ ============================================ ========================

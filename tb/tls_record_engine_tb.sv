@@ -1153,6 +1153,43 @@ module tls_record_engine_tb;
       test_dr5();
     endtask
 
+    // B's part between two parts of A's record, by variant
+    task interleave_other(input int b, input int variant, input int length);
+      int rest;
+      rest = (model.sess_offset[b] == 0) ? 0 : model.sess_length[b] + 22 - model.sess_offset[b];
+      case (variant)
+        0:
+          stim.emit(make_desc(b, rest + length + 22 + random_range(ctrl_rng, 6, length + 4), length));
+        1:
+          stim.emit(make_desc(b, rest + random_range(ctrl_rng, 6, length + 4), length));
+        default:
+          stim.emit(make_desc(b, (rest > 1) ? random_range(ctrl_rng, 1, rest - 1) : rest + random_range(ctrl_rng, 1, 5),
+                              length));
+      endcase
+    endtask
+
+    // SR-2: records of two sessions on two keys, each left open while the other
+    // starts, ends or continues its own record of another length
+    task test_sr2();
+      int a;
+      int b;
+      int length;
+      a = 25;
+      b = 26;
+      session_random_setup(a, 10);
+      session_random_setup(b, 11);
+      for (int i = 0; i < 24; i++) begin
+        length = random_range(ctrl_rng, 1500, 2500);
+        stim.emit(make_desc(a, random_range(ctrl_rng, 100, length + 4), length));
+        interleave_other(b, i % 3, random_range(ctrl_rng, 1, 1200));
+        stim.emit(make_desc(a, random_range(ctrl_rng, 1, model.sess_length[a] + 21 - model.sess_offset[a]), 99));
+        interleave_other(b, (i / 3) % 3, random_range(ctrl_rng, 1, 1200));
+        stim.emit(make_desc(a, model.sess_length[a] + 22 - model.sess_offset[a], 77));
+      end
+      wait_idle(400000);
+      note("SR-2 records of two sessions on two keys interleaved inside both records");
+    endtask
+
     // DR-4: A, B, A where B does no GHASH work or one block
     task test_context();
       int a;
@@ -1160,6 +1197,7 @@ module tls_record_engine_tb;
       int variant;
       int length;
       install_keys('{10, 11});
+      test_sr2();
       session_random_setup(20, 10);
       session_random_setup(21, 10);
       session_random_setup(22, 11);
