@@ -81,4 +81,10 @@ is at risk.
                   another key starts or ends a record of       because bank 1 holds each session's mask
                   another length must still be tagged with its M = E(K, J0) XOR L·H (SP-3), which is saved
                   own L·H.                                     and restored with the rest of the context.
+   SR-3  high     The engine laid an invalid session's segment The descriptor carries the segment's         run errors, test SR-3;
+                  out from record offset 0, but the flow       packet_count in ten reserved bits, and       layout case
+                  generator lays it out from its own offset,   exactly that many packets are dropped for an invalid_across_records;
+                  so a segment that finishes a record brought  invalid session. Their beats are taken every controller unit test
+                  one packet more and the next session took it other cycle, so the next packet keeps its
+                  as its own plaintext.                        fixed latency.
    ===== ======== ============================================ ============================================ ========================

@@ -90,7 +90,9 @@ The table below gives the outcome wherever requests meet.
    ``SESSION_READ`` of s during traffic     Returns the state after every descriptor accepted before
    on s                                     the command.
    ``SESSION_CLOSE`` of s and descriptors   Descriptors after the command are dropped and counted in
-   of s                                     ``ERR_SESSION``; their packets are consumed.
+   of s                                     ``ERR_SESSION``. Exactly ``packet_count`` packets of
+                                            each are consumed, wherever the flow generator's record
+                                            offset of s stands.
    A command while another is busy          The second ``CMD`` write is answered with
                                             ``apb_pslverr`` and ignored.
    ``DATA``/``SEQ`` writes while a command  Answered with ``apb_pslverr`` and ignored, so the data

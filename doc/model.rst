@@ -55,6 +55,7 @@ A testbench uses ``engine.Engine`` as shown below. A west payload stream is a ``
    ``session_setup(s, handle, iv, q)`` makes session s valid at record offset 0, sequence q
    ``session_close(s)``                makes session s invalid
    ``preview(descriptor)``             portions the flow generator must send, without side effects
+   ``packet_count(descriptor)``        the descriptor's ``packet_count``, from the same layout
    ``run(descriptor, west)``           takes the pieces from ``west``, returns portions and beats
    ``session_read(s)``                 valid bit, key handle, sequence, record offset and length
    ``counters``                        the five counters of section 5.1, saturating at 65,535
@@ -113,6 +114,8 @@ below.
    ``split_20_33_19`` and others  the RFC 8448 record in splits of 20/33/19, 55/17 and 1/4/67
    ``format_errors``              reserved bits, lengths of 0 and 16,385, state left unchanged
    ``invalid_sessions``           sessions never set up and closed, pieces taken and dropped
+   ``invalid_across_records``     invalid sessions whose records run across segments, laid out from
+                                  the flow generator's own record offset
    ``short_piece``                13 of 20 bytes sent, zero plaintext for the rest
    ``long_piece``                 30, 21 and 24 of 20 bytes sent, extra bytes dropped
    ``wrong_user``                 three beats with another session in ``pay_tuser``
@@ -127,7 +130,7 @@ case and closes with ``N passed, M failed``. A case fails on any mismatch, and a
 line it cannot parse, so an unknown field or a missing file is never skipped. The run takes about
 one second.
 
-All 22 cases pass. To see the check fail, the tag of Test Case 3 was changed in its last digit
+All 23 cases pass. To see the check fail, the tag of Test Case 3 was changed in its last digit
 from ``...fab4`` to ``...fab5``, and the run reported ``FAIL gcm_mcgrew_viega.txt:test_case_3`` and
 ``21 passed, 1 failed`` with exit status 2 from make. The file was then restored and passes again.
 An unknown line in a copy of a case file and a missing file each gave ``ERROR`` and a failing run.
@@ -140,6 +143,9 @@ do the same or the model must be changed.
 
 * A format error is checked before the session's valid bit, so a bad descriptor for an invalid
   session counts in ``ERR_DESC`` only.
+* A descriptor line without ``packets`` gets the count of the flow generator's layout. The flow
+  generator keeps its own record offset of a session while the session is invalid, and the
+  engine drops exactly ``packet_count`` packets.
 * The packet of a drop portion is taken up to ``pay_tlast`` without a length check, so it never
   counts in ``ERR_LENGTH``. Its beats still count in ``ERR_USER`` when ``pay_tuser`` differs.
 * The byte count of a ``pay_tlast`` beat is the number of enables from lane 0 up to the first clear

@@ -171,10 +171,17 @@ One descriptor describes one TCP segment. Its fields are given below.
    21:8       ``segment_length``   wire bytes of the segment, 1 to 16,383
    36:22      ``record_length``    plaintext bytes of every record that starts in the
                                    segment, 1 to 16,384
-   47:37      reserved             must be zero
+   46:37      ``packet_count``     packets of the segment, 0 to 713
+   47         reserved             must be zero
    ========== ==================== =========================================================
 
 ``record_length`` is checked even when no record starts in the segment.
+
+``packet_count`` is the number of record pieces in the flow generator's layout of the segment
+(section 4.3), and it must be correct in every descriptor. The engine reads it only for an invalid
+session, whose record offset it cannot know (section 6). A segment holds at most 713 pieces. This
+is reached with records of 1 byte by a segment of 16,383 bytes that begins on a record's plaintext
+byte and so holds that byte, 711 whole records and the plaintext byte of one more.
 
 4.2 Record
 ----------
@@ -212,6 +219,10 @@ wire bytes is laid out by this rule, which the flow generator must also follow:
    to P + T - 1. This part of one record in one segment is called a portion.
 3. P advances by T. When P reaches W the record is complete, P returns to 0 and the sequence
    number advances by one.
+
+The flow generator keeps P and L of every session itself and lays out every segment by this rule,
+also while the session is invalid in the engine. Software sets a session up only at a record
+boundary, where both sides start at P = 0.
 
 The plaintext bytes of a portion (record offsets 5 to L + 4 inside it) form one record piece. The
 flow generator sends each piece as one packet: it starts at lane 0, every beat but the last
@@ -321,13 +332,13 @@ Errors never stop the engine. Each one is counted in the counter named below.
    ====================================== ================= ==================================================
    Case                                   Counter           Behaviour
    ====================================== ================= ==================================================
-   reserved descriptor bits set,          ``ERR_DESC``      descriptor dropped, no packet consumed, no
+   reserved descriptor bit set,           ``ERR_DESC``      descriptor dropped, no packet consumed, no
    ``segment_length`` 0, or                                 segment sent, session state unchanged
    ``record_length`` 0 or over 16,384
-   descriptor for an invalid session      ``ERR_SESSION``   the segment is laid out as if the session
-                                                            were at record offset 0; each piece's packet
-                                                            is consumed up to its ``pay_tlast`` and
-                                                            dropped; no segment is sent
+   descriptor for an invalid session      ``ERR_SESSION``   nothing is laid out, exactly ``packet_count``
+                                                            packets are consumed up to their
+                                                            ``pay_tlast`` and dropped, and no segment is
+                                                            sent
    piece too short (``pay_tlast``         ``ERR_LENGTH``    the missing bytes are taken as zero plaintext,
    before the piece's byte count)                           the segment is sent with its full length
    piece too long (no ``pay_tlast`` on    ``ERR_LENGTH``    the extra bytes are consumed and dropped up to
@@ -455,6 +466,11 @@ the portion processes. A portion processes the ciphertext bytes of its own plain
 type byte when it carries the record's last plaintext byte. The planner runs ahead of the builder
 as far as the keystream buffer has room (8 blocks), and issues a job only when its result has a
 reserved place there.
+
+For an invalid session the planner lays out nothing. It sends one drop portion for each packet of
+``packet_count``, and the builder consumes each such packet up to its ``pay_tlast``. The length of
+a dropped packet is not known, so its beats are taken every other cycle, and the first beat of the
+next packet is never taken before ``pay_tlast`` has been seen.
 
 The portion entry carries the session, the key handle, the record length L, the portion's first
 and last record offsets, whether it is the first or the last portion of its segment, and whether

@@ -17,7 +17,7 @@ STATEMENTS = {
     "setup":      ({"session", "handle", "iv", "sequence"}, set()),
     "close":      ({"session"}, set()),
     "clear":      (set(), set()),
-    "descriptor": (set(), {"session", "segment", "record", "reserved", "word"}),
+    "descriptor": (set(), {"session", "segment", "record", "packets", "reserved", "word"}),
     "portion":    ({"first", "last", "piece"}, {"seq", "sent", "user", "drop"}),
     "segment":    (set(), {"length", "bytes", "none"}),
     "counters":   ({"desc", "session", "length", "user", "wraps"}, set()),

@@ -102,7 +102,7 @@ def group_descriptors(statements):
     return groups
 
 
-def make_descriptor(attributes, where):
+def make_descriptor(attributes, where, model):
     if "word" in attributes:
         if len(attributes) != 1:
             raise cases.CaseError(f"{where}: word excludes the other fields")
@@ -110,8 +110,12 @@ def make_descriptor(attributes, where):
     for name in ("session", "segment", "record"):
         if name not in attributes:
             raise cases.CaseError(f"{where}: descriptor needs {name}")
-    return engine.Descriptor(attributes["session"], attributes["segment"], attributes["record"],
-                             attributes.get("reserved", 0))
+    descriptor = engine.Descriptor(attributes["session"], attributes["segment"], attributes["record"],
+                                   0, attributes.get("reserved", 0))
+
+    # Without a packets field the count is the flow generator's own
+    descriptor.packets = attributes.get("packets", model.packet_count(descriptor))
+    return descriptor
 
 
 def check_layout(case, failures):
@@ -148,7 +152,7 @@ def check_layout(case, failures):
         elif name == "records":
             checked += check_records(model, attributes["session"], setups, history, east, where, failures)
         elif name == "descriptor":
-            descriptor = make_descriptor(attributes, where)
+            descriptor = make_descriptor(attributes, where, model)
             west = deque()
             for portion, portion_where in portion_lines:
                 piece = portion["piece"]

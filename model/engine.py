@@ -12,6 +12,7 @@ import tls_record
 SESSIONS        = 256
 SEGMENT_MAX     = 16383
 RECORD_MAX      = 16384
+PACKETS_MAX     = 1023
 COUNTER_MAX     = 65535
 SEQUENCE_MODULO = 2 ** 64
 BEAT_BYTES      = 8
@@ -32,6 +33,7 @@ class Descriptor:
     session:        int
     segment_length: int
     record_length:  int
+    packets:        int = 0
     reserved:       int = 0
 
     @classmethod
@@ -39,13 +41,15 @@ class Descriptor:
         return cls(session=word & 0xFF,
                    segment_length=(word >> 8) & 0x3FFF,
                    record_length=(word >> 22) & 0x7FFF,
-                   reserved=(word >> 37) & 0x7FF)
+                   packets=(word >> 37) & 0x3FF,
+                   reserved=(word >> 47) & 0x1)
 
     def word(self):
         return (self.session
                 | self.segment_length << 8
                 | self.record_length << 22
-                | self.reserved << 37)
+                | self.packets << 37
+                | self.reserved << 47)
 
     def format_ok(self):
         return (self.reserved == 0
@@ -225,6 +229,11 @@ class Session:
     length:   int = 0
     context:  object = None
 
+    # Record offset and length as the flow generator keeps them. They follow the
+    # session's own while it is valid and go on while it is not.
+    flow_offset: int = 0
+    flow_length: int = 0
+
 # ------------------------------------------------------------------------------
 # Engine
 # ------------------------------------------------------------------------------
@@ -266,8 +275,12 @@ class Engine:
             return []
         state = self.sessions[descriptor.session]
         if not state.valid:
-            return lay_out(descriptor.session, 0, 0, 0, descriptor, drop=True)[0]
+            return lay_out(descriptor.session, state.flow_offset, state.flow_length, 0, descriptor, drop=True)[0]
         return lay_out(descriptor.session, state.offset, state.length, state.sequence, descriptor)[0]
+
+    def packet_count(self, descriptor):
+        """The packet count the flow generator writes into the descriptor."""
+        return sum(1 for portion in self.preview(descriptor) if portion.piece)
 
     # West packets
 
@@ -299,11 +312,15 @@ class Engine:
 
         state = self.sessions[descriptor.session]
         if not state.valid:
+            # The engine cannot lay the segment out, so it drops exactly the
+            # announced number of packets. The portions returned are the flow
+            # generator's, for the case files.
             self.count("ERR_SESSION")
-            portions = lay_out(descriptor.session, 0, 0, 0, descriptor, drop=True)[0]
-            for portion in portions:
-                if portion.piece:
-                    self.take_piece(west, portion)
+            portions, state.flow_offset, state.flow_length, _, _ = lay_out(
+                descriptor.session, state.flow_offset, state.flow_length, 0, descriptor, drop=True)
+            dropped = Portion(descriptor.session, None, RECORD_MAX, 0, RECORD_MAX + RECORD_EXTRA - 1, drop=True)
+            for _ in range(descriptor.packets):
+                self.take_piece(west, dropped)
             return Result(descriptor, portions, None, verdict="session")
 
         if state.handle not in self.keys:
@@ -329,6 +346,7 @@ class Engine:
                 segment.append(context.wire_byte(offset_in_record))
 
         state.offset, state.length, state.sequence = offset, length, sequence
+        state.flow_offset, state.flow_length = offset, length
         if wraps:
             self.count("SEQ_WRAPS", wraps)
         segment = bytes(segment)

@@ -82,6 +82,7 @@ module context_controller #(
     localparam logic [3:0]  OP_CLEAR_COUNTERS = 4'd5;
 
     localparam logic [14:0] MAX_RECORD_LENGTH = 15'd16384;
+    localparam logic [14:0] DROP_END          = MAX_RECORD_LENGTH + 15'd22;
 
     // ------------------------------------------------------------------------------
     // Command state
@@ -168,6 +169,7 @@ module context_controller #(
     logic [7:0]   plan_session;
     logic [13:0]  plan_segment_length;
     logic [14:0]  plan_record_length;
+    logic [9:0]   plan_packet_count;
     logic         plan_format_error;
     logic         plan_read;
     logic         plan_write;
@@ -185,8 +187,9 @@ module context_controller #(
     assign plan_session        = plan_descriptor[7:0];
     assign plan_segment_length = plan_descriptor[21:8];
     assign plan_record_length  = plan_descriptor[36:22];
+    assign plan_packet_count   = plan_descriptor[46:37];
 
-    assign plan_format_error = (plan_descriptor[47:37] != 11'd0)
+    assign plan_format_error = plan_descriptor[47]
                              | (plan_segment_length == 14'd0)
                              | (plan_record_length == 15'd0)
                              | (plan_record_length > MAX_RECORD_LENGTH);
@@ -230,7 +233,9 @@ module context_controller #(
                     plan_state <= PLAN_INIT;
                 end
                 PLAN_INIT: begin
-                    if (!plan_session_valid || portion_clear) begin
+                    if (!plan_session_valid && plan_packet_count == 10'd0) begin
+                        plan_state <= PLAN_IDLE;
+                    end else if (!plan_session_valid || portion_clear) begin
                         plan_state <= PLAN_LAYOUT;
                     end
                 end
@@ -319,6 +324,7 @@ module context_controller #(
     logic [14:0] lay_wire;
     logic [14:0] lay_room;
     logic [13:0] lay_remaining;
+    logic [9:0]  lay_packets;
     logic        layout_exact;
     logic        record_done;
     logic [14:0] fit_end;
@@ -351,9 +357,17 @@ module context_controller #(
             lay_low_full   <= plan_session_valid & (&state_sequence[31:0]);
             lay_high_full  <= plan_session_valid & (&state_sequence[63:32]);
 
+            lay_packets    <= plan_packet_count;
             lay_room       <= start_room;
             layout_fits    <= {1'b0, plan_segment_length} <= start_room;
             layout_exact   <= {1'b0, plan_segment_length} == start_room;
+
+            // An invalid session is not laid out. It gets one drop portion per
+            // packet that the descriptor announces, because its record offset is
+            // unknown here.
+            if (!plan_session_valid) begin
+                layout_fits <= plan_packet_count <= 10'd1;
+            end
 
             if (resume) begin
                 lay_offset       <= state_offset;
@@ -397,6 +411,11 @@ module context_controller #(
                 lay_room         <= plan_wire;
                 layout_fits      <= {2'b0, lay_remaining} <= next_room;
                 layout_exact     <= {2'b0, lay_remaining} == next_room;
+            end
+
+            lay_packets <= lay_packets - 10'd1;
+            if (lay_drop) begin
+                layout_fits <= lay_packets <= 10'd2;
             end
         end
     end
@@ -446,10 +465,19 @@ module context_controller #(
     always_ff @(posedge portion_reg_clk) begin
         portion_reg_session      <= plan_session;
         portion_reg_key_handle   <= lay_key_handle;
-        portion_reg_length       <= lay_length;
         portion_reg_length_plus5 <= lay_length_plus5;
-        portion_reg_start        <= lay_offset;
-        portion_reg_end          <= layout_fits ? fit_end : lay_wire;
+
+        // A drop portion spans a whole record of the largest length, so that its
+        // packet ends at pay_tlast and never at a planned last beat.
+        if (lay_drop) begin
+            portion_reg_length <= MAX_RECORD_LENGTH;
+            portion_reg_start  <= 15'd0;
+            portion_reg_end    <= DROP_END;
+        end else begin
+            portion_reg_length <= lay_length;
+            portion_reg_start  <= lay_offset;
+            portion_reg_end    <= layout_fits ? fit_end : lay_wire;
+        end
         portion_reg_first        <= lay_first;
         portion_reg_last         <= layout_fits;
         portion_reg_drop         <= lay_drop;

@@ -879,7 +879,7 @@ module record_builder (
     assign p1_beats_first = p1_valid & (p1.piece_bytes != 15'd0)
                           & (p1.drop | ((p1.header_left == 3'd0) & p1_setup_done));
 
-    assign mode_current = p0_beats & (shift ? plan1.exists : plan0.exists);
+    assign mode_current = p0_beats & ~(early_end & p0.drop) & (shift ? plan1.exists : plan0.exists);
     assign mode_header  = virtual_go & in_header & finish_own
                         & (p0.piece_bytes != 15'd0) & p0_setup_done;
     assign mode_span    = virtual_go & span_ok & finish_run
@@ -921,13 +921,20 @@ module record_builder (
     // the next grant waits until it is known whether one was taken.
     assign block_grant = early_end & pay_tready;
 
+    // The packets of a drop portion have no known length, so their beats are
+    // granted every other cycle. The next packet's first beat then never comes
+    // in before pay_tlast is seen, and keeps its fixed latency.
+    logic drop_wait;
+
+    assign drop_wait = p0.drop & grant;
+
     always_comb begin
         if (discard_e) begin
             grant_next = ~grant;
         end else if (block_grant) begin
             grant_next = 1'b0;
         end else if (mode_current) begin
-            grant_next = fits_single & (~grant | fits_pair);
+            grant_next = fits_single & (~grant | fits_pair) & ~drop_wait;
         end else if (mode_header) begin
             grant_next = fits_own;
         end else if (mode_span) begin

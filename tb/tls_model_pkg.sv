@@ -212,6 +212,11 @@ package tls_model_pkg;
     bit [127:0]  sess_tag       [256];
     int          sess_record    [256];
 
+    // Record offset and length as the flow generator keeps them, which go on
+    // while the session is invalid
+    int          flow_offset    [256];
+    int          flow_length    [256];
+
     int          error_count    [5];
     int          next_record;
 
@@ -221,6 +226,8 @@ package tls_model_pkg;
         sess_valid[i]  = 1'b0;
         sess_offset[i] = 0;
         sess_length[i] = 0;
+        flow_offset[i] = 0;
+        flow_length[i] = 0;
       end
       for (int i = 0; i < 5; i++)
         error_count[i] = 0;
@@ -253,10 +260,12 @@ package tls_model_pkg;
       sess_seq[session]    = seq;
       sess_offset[session] = 0;
       sess_length[session] = 0;
+      flow_offset[session] = 0;
+      flow_length[session] = 0;
     endfunction
 
     function bit format_error(input bit [47:0] desc);
-      return desc[47:37] != 11'h0 || desc[21:8] == 14'h0 || desc[36:22] == 15'h0
+      return desc[47] || desc[21:8] == 14'h0 || desc[36:22] == 15'h0
           || desc[36:22] > 15'd16384;
     endfunction
 
@@ -278,8 +287,8 @@ package tls_model_pkg;
       session   = int'(desc[7:0]);
       remaining = int'(desc[21:8]);
       valid     = sess_valid[session];
-      offset    = valid ? sess_offset[session] : 0;
-      length    = valid ? sess_length[session] : 0;
+      offset    = valid ? sess_offset[session] : flow_offset[session];
+      length    = valid ? sess_length[session] : flow_length[session];
       plain     = 0;
       seg_index = 0;
       while (remaining > 0) begin
@@ -330,6 +339,11 @@ package tls_model_pkg;
       end
       if (status == DROP_SESSION) begin
         count_error(ERR_SESSION);
+        session = int'(desc[7:0]);
+        offset  = portions[portions.size()-1].rec_first + portions[portions.size()-1].count;
+        length  = portions[portions.size()-1].length;
+        flow_offset[session] = (offset == length + 22) ? 0 : offset;
+        flow_length[session] = length;
         return status;
       end
       session = int'(desc[7:0]);
@@ -400,6 +414,8 @@ package tls_model_pkg;
         else
           sess_offset[session] = offset;
       end
+      flow_offset[session] = sess_offset[session];
+      flow_length[session] = sess_length[session];
       return status;
     endfunction
 

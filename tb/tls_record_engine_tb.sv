@@ -1488,9 +1488,9 @@ module tls_record_engine_tb;
 
       // Format errors around a record in progress
       stim.emit(make_desc(30, 40, 200));
-      for (int bit_index = 37; bit_index < 48; bit_index++) begin
-        desc            = make_desc(30, 50, 200);
-        desc[bit_index] = 1'b1;
+      for (int count = 0; count < 1024; count += 93) begin
+        desc        = make_desc(30, 50, 200);
+        desc[47:37] = {1'b1, 10'(count)};
         stim.emit(desc);
       end
       stim.emit(make_desc(30, 0, 200));
@@ -1500,7 +1500,7 @@ module tls_record_engine_tb;
       stim.emit(make_desc(30, 60, 200));
       stim.emit(make_desc(30, 200, 100));
       wait_idle(400000);
-      note("ERR_DESC: each reserved bit, zero lengths and record_length over 16,384 mid-record");
+      note("ERR_DESC: reserved bit with packet counts of 0 to 1,023, zero lengths and record_length over 16,384 mid-record");
       wait_apb_cycles(40);
       reg_check(REG_IRQ_STATUS, 32'h4, 32'h4);
       reg_write(REG_IRQ_ENABLE, 32'h4);
@@ -1522,6 +1522,31 @@ module tls_record_engine_tb;
       stim.emit(make_desc(31, 100, 50));
       wait_idle(400000);
       note("ERR_SESSION: never set up and closed sessions, multi-record and full-size layouts");
+
+      // SR-3: segments of invalid sessions whose records run on across them, laid
+      // out by the flow generator from its own record offset
+      stim.emit(make_desc(45, 1000, 2000));
+      stim.emit(make_desc(45, 1460, 2000));
+      stim.emit(make_desc(31, 100, 50));
+      stim.emit(make_desc(46, 2000, 1));
+      stim.emit(make_desc(46, 700, 30));
+      stim.emit(make_desc(31, 100, 50));
+      session_random_setup(37, 5);
+      stim.emit(make_desc(37, 300, 1000));
+      session_close(37);
+      stim.emit(make_desc(37, 1200, 600));
+      stim.emit(make_desc(37, 40, 8));
+      stim.emit(make_desc(31, 100, 50));
+      session_random_setup(45, 250);
+      stim.emit(make_desc(45, 500, 100));
+      stim.emit(make_desc(31, 100, 50));
+      stim.wrong_count = 1'b1;
+      for (int i = 0; i < 8; i++)
+        stim.emit(make_desc(31, random_range(ctrl_rng, 1, 300), random_range(ctrl_rng, 1, 100)));
+      stim.wrong_count = 1'b0;
+      wait_idle(400000);
+      note("SR-3 invalid sessions with records across segments, a setup and a segment at once, wrong counts on a valid session");
+      check_counters("after invalid sessions across segments");
 
       // Short, long and mislabelled pieces
       stim.err_short_pct = 100;

@@ -75,7 +75,7 @@ package tls_stimulus_pkg;
 
   function automatic bit [47:0] make_desc(input int session, input int segment_length,
                                           input int record_length);
-    return {11'h0, 15'(record_length), 14'(segment_length), 8'(session)};
+    return {1'b0, 10'h0, 15'(record_length), 14'(segment_length), 8'(session)};
   endfunction
 
   // ------------------------------------------------------------------------------
@@ -107,6 +107,7 @@ package tls_stimulus_pkg;
     int         gen_same_pct;
     int         gen_large_pct;
     int         gen_segment_max;
+    bit         wrong_count;
     bit         block_errors;
     bit         block_session [256];
     bit         block_handle  [256];
@@ -135,6 +136,7 @@ package tls_stimulus_pkg;
       gen_same_pct   = 30;
       gen_large_pct   = 5;
       gen_segment_max = 16383;
+      wrong_count     = 1'b0;
       block_errors    = 1'b0;
       last_session   = -1;
       for (int s = 0; s < 256; s++) begin
@@ -207,6 +209,18 @@ package tls_stimulus_pkg;
       session       = int'(desc[7:0]);
       status        = model.plan_segment(desc, portions);
       allow_errors  = (status == SEND) && !block_errors;
+
+      // Packet count of the flow generator's layout, which the engine reads only
+      // for an invalid session
+      if (status != DROP_FORMAT) begin
+        count = 0;
+        foreach (portions[k])
+          if (portions[k].plain_count > 0)
+            count++;
+        desc[46:37] = 10'(count);
+        if (wrong_count && status == SEND)
+          desc[46:37] = desc[46:37] ^ 10'(random_range(rng, 1, 1023));
+      end
       plain         = {};
       length_errors = 0;
       user_errors   = 0;
@@ -410,7 +424,7 @@ package tls_stimulus_pkg;
       bit [47:0] desc;
       desc = make_desc(session, random_range(rng, 1, 400), random_range(rng, 1, 400));
       case (random_range(rng, 0, 3))
-        0:       desc[37 + random_range(rng, 0, 10)] = 1'b1;
+        0:       desc[47:37] = {1'b1, 10'(random_word(rng))};
         1:       desc[21:8] = 14'h0;
         2:       desc[36:22] = 15'h0;
         default: desc[36:22] = 15'(random_range(rng, 16385, 32767));

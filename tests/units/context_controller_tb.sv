@@ -403,8 +403,14 @@ module context_controller_tb;
     int saves_done       = 0;
     int flushes_seen     = 0;
 
-    function automatic logic [47:0] make_descriptor(input int session, input int segment_length, input int record_length);
-        return {11'd0, 15'(record_length), 14'(segment_length), 8'(session)};
+    // The planner reads the packet count only for an invalid session, so
+    // valid sessions get a random one
+    function automatic logic [47:0] make_descriptor(input int session, input int segment_length, input int record_length,
+                                                    input int packets = -1);
+        int count;
+
+        count = (packets < 0) ? $urandom_range(0, 4) : packets;
+        return {1'b0, 10'(count), 15'(record_length), 14'(segment_length), 8'(session)};
     endfunction
 
     function automatic void push_keystream(input int session, input logic [127:0] key, input logic [95:0] nonce,
@@ -438,19 +444,32 @@ module context_controller_tb;
         segment_length = int'(descriptor[21:8]);
         record_length  = int'(descriptor[36:22]);
 
-        if (descriptor[47:37] != 0 || segment_length == 0 || record_length == 0 || record_length > 16384) begin
+        if (descriptor[47] || segment_length == 0 || record_length == 0 || record_length > 16384) begin
             expected_desc++;
             return;
         end
 
         drop = !model_valid[session];
 
+        // An invalid session gets one drop portion per announced packet, each a
+        // whole record of the largest length
         if (drop) begin
             expected_session++;
-            offset          = 0;
-            length          = record_length;
-            sequence_number = 64'd0;
-            key_handle      = 0;
+
+            for (int packet = 0; packet < int'(descriptor[46:37]); packet++) begin
+                portion.session         = session;
+                portion.key_handle      = 0;
+                portion.length          = 16384;
+                portion.start           = 0;
+                portion.finish          = 16406;
+                portion.first           = packet == 0;
+                portion.last            = packet == int'(descriptor[46:37]) - 1;
+                portion.drop            = 1'b1;
+                portion.keystream_count = 0;
+                expected_portions.push_back(portion);
+            end
+
+            return;
         end else begin
             offset          = model_offset[session];
             length          = model_length[session];
@@ -1240,21 +1259,22 @@ module context_controller_tb;
 
         $display("phase: errors");
         send_segment(1, 40, 20, 0);
-        send_descriptor({11'h001, 15'd20, 14'd40, 8'd1});
+        send_descriptor({11'h401, 15'd20, 14'd40, 8'd1});
         send_descriptor({11'h400, 15'd20, 14'd40, 8'd1});
         send_descriptor(make_descriptor(1, 0, 20));
         send_descriptor(make_descriptor(1, 40, 0));
         send_descriptor(make_descriptor(1, 40, 16385));
         send_descriptor(make_descriptor(1, 40, 32767));
         send_segment(1, 30, 20, 0);
-        send_descriptor(make_descriptor(200, 100, 30));
-        send_descriptor(make_descriptor(200, 16383, 16384));
+        send_descriptor(make_descriptor(200, 100, 30, 3));
+        send_descriptor(make_descriptor(200, 16383, 16384, 713));
+        send_descriptor(make_descriptor(200, 40, 10, 1023));
         send_descriptor({11'h7ff, 15'd0, 14'd0, 8'd200});
         send_segment(1, 30, 20, 0);
         command(OP_SESSION_CLOSE, 7, 0, '0, '0);
-        send_descriptor(make_descriptor(7, 300, 40));
+        send_descriptor(make_descriptor(7, 300, 40, 0));
         send_segment(1, 30, 20, 0);
-        send_descriptor(make_descriptor(7, 5, 40));
+        send_descriptor(make_descriptor(7, 5, 40, 1));
         wait_quiet();
         check_counters("errors");
         read_session(7);
