@@ -189,6 +189,8 @@ module tls_record_engine_tb;
   int          late_min        = 1 << 30;
   int          late_max        = -1;
   int          follower_checks = 0;
+  int          strict_seconds  = 0;
+  int          strict_max      = -1;
   int          fault_ciphers   = 0;
   int          fault_seconds   = 0;
   int          fault_tags      = 0;
@@ -274,7 +276,7 @@ module tls_record_engine_tb;
                  expected.cipher_src);
     end
     else if (expected.cipher_src >= 0) begin
-      if (expected.follower) begin
+      if (expected.follower && !expected.strict) begin
         follower_checks++;
         if (east_present != east_previous + 1)
           fail($sformatf("segment %0d beat %0d: second beat of one west beat came %0d cycles after the first",
@@ -282,6 +284,11 @@ module tls_record_engine_tb;
       end
       else begin
         latency = int'(east_present - stim.acc_cycle[expected.cipher_src]);
+        if (expected.follower) begin
+          strict_seconds++;
+          if (latency > strict_max)
+            strict_max = latency;
+        end
         if (verbose)
           $display("LATENCY cipher %0d segment %0d (desc %012h) beat %0d west %0d cycle %0d", latency,
                    expected.segment, stim.segment_desc[expected.segment], expected.beat, expected.cipher_src,
@@ -1145,8 +1152,28 @@ module tls_record_engine_tb;
       note("DR-5 segment ends at every offset of the type byte and the tag, other sessions between");
     endtask
 
+    // SR-1: a west beat that completes two east beats, with the second beat timed
+    // from that west beat like every other ciphertext beat
+    task test_sr1();
+      session_random_setup(11, 6);
+      stim.strict_followers = 1'b1;
+      stim.emit(make_desc(11, 1460, 2000));
+      stim.emit(make_desc(11, 1460, 2000));
+      for (int length = 8; length <= 64; length += 8) begin
+        stim.emit(make_desc(11, model.sess_length[11] + 22 - model.sess_offset[11], 30));
+        stim.emit(make_desc(11, 48, 28));
+        stim.emit(make_desc(11, 2 + length + 6, length));
+      end
+      stim.emit(make_desc(11, model.sess_length[11] + 22 - model.sess_offset[11], 30));
+      wait_idle(400000);
+      stim.strict_followers = 1'b0;
+      note($sformatf("SR-1 second beats of one west beat timed from it: %0d beats, latency up to %0d", strict_seconds,
+                     strict_max));
+    endtask
+
     task test_edges();
       install_keys('{3, 4, 5, 6});
+      test_sr1();
       test_dr1();
       test_dr2();
       test_dr3();
