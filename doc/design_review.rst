@@ -77,6 +77,16 @@ is at risk.
    SP-9  low      In the context model, the rule that a write- Kept for the fixed bank timing; the model    Murphi model, fault 3
                   back wins the bank cycle protects no data,   records that a fault there is masked.
                   because forwarding covers the same case.
+   SR-1  high     A west beat that ends a segment can complete The flow generator splits such a last beat   run edges, test SR-1;
+                  two east beats, whose latencies then differ  at the east beat boundary (specification     second beats are cipher
+                  (6 against 5 seen), and where the type byte  section 4.3), so each east beat with         samples in every run;
+                  takes lane 7 the same happens inside a       plaintext has a west beat of its own. The    run workload
+                  segment. The same-session segment after it   next same-session segment's first beat is
+                  must still keep the block rate.              taken in the cycle after the split beat, so
+                                                               the block interval stays 4.000. A beat
+                                                               holding the type byte alone follows the beat
+                                                               before it by one cycle, as stated in section
+                                                               7 (replaces SP-1).
    SR-2  high     A record left open while a session on        None needed. L·H is never kept alone,        run context, test SR-2
                   another key starts or ends a record of       because bank 1 holds each session's mask
                   another length must still be tagged with its M = E(K, J0) XOR L·H (SP-3), which is saved

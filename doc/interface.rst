@@ -25,7 +25,9 @@ flow generator may raise ``pay_tvalid`` at any time and must then hold the beat 
 transferred (AXI4-Stream). ``pay_tready`` never depends on ``pay_tvalid`` in the same cycle. It is
 low in reset, while no portion with plaintext is waiting, and in the cycles that the engine needs
 for keystream, GHASH and output slots. The engine never takes a beat of the next piece before the
-last beat of the current one.
+last beat of the current one. A piece whose last beat is split (specification, section 4.3) has
+that beat's first part taken without ``pay_tlast``. A first part that carries ``pay_tlast`` makes
+the piece short.
 
 2.2 West descriptors
 --------------------

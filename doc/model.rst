@@ -59,7 +59,8 @@ A testbench uses ``engine.Engine`` as shown below. A west payload stream is a ``
    ``run(descriptor, west)``           takes the pieces from ``west``, returns portions and beats
    ``session_read(s)``                 valid bit, key handle, sequence, record offset and length
    ``counters``                        the five counters of section 5.1, saturating at 65,535
-   ``make_packet(data, user)``         the beats of one piece as the flow generator sends it
+   ``make_packet(data, user, ...)``    the beats of one piece as the flow generator sends it, with
+                                       the split last beat from the lane and the segment end
    =================================== =========================================================
 
 1.2 Known-Answer Vectors

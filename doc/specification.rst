@@ -228,7 +228,15 @@ The plaintext bytes of a portion (record offsets 5 to L + 4 inside it) form one 
 flow generator sends each piece as one packet: it starts at lane 0, every beat but the last
 carries 8 bytes, and the last beat carries ``pay_tlast`` with its byte count in ``pay_tkeep``
 (ones from lane 0 up, so ``8'h07`` is three bytes). No beat carries bytes of two pieces. A
-portion without plaintext bytes has no packet. Packets arrive in the order of their descriptors,
+portion without plaintext bytes has no packet.
+
+The last beat is split in two where its bytes would fill the end of one east beat and the start of
+the next, and that next east beat holds no tag byte. This is the case when the piece ends its
+segment (the segment ends at the piece's last plaintext byte or at the type byte after it), and
+when the portion holds the type byte and the type byte falls on lane 7 of the next east beat. The
+first of the two beats carries the bytes up to the east beat boundary without ``pay_tlast``, and
+the second carries the rest with ``pay_tlast``. The east lane of a piece's first byte is its
+position in the segment modulo 8, which the flow generator knows from its layout. Packets arrive in the order of their descriptors,
 and within a segment in the order of its portions. Every beat carries the descriptor's session in
 ``pay_tuser``.
 
@@ -368,10 +376,15 @@ acceptance of its last, divided by its number of 16-byte blocks.
 
 **Cipher latency.** The latency of a ciphertext beat is counted from the cycle in which the west
 beat that completes an east beat is accepted to the cycle in which that east beat is first
-presented with ``seg_tvalid`` high, with ``seg_tready`` held high. An east beat is completed by
-the west beat that supplies its last ciphertext byte, if it holds no tag byte. When one west beat
-completes two east beats (at the end of a segment, or where the type byte closes an east beat),
-the latency is counted to the first, and the second follows in the next cycle. The cipher latency is fixed at ``CIPHER_LATENCY`` = 5 cycles.
+presented with ``seg_tvalid`` high, with ``seg_tready`` held high. An east beat that holds
+ciphertext of plaintext bytes and no tag byte is completed by the west beat that supplies its last
+plaintext byte. With the split last beat of section 4.3, every such east beat is completed by a
+west beat of its own. The cipher latency is fixed at ``CIPHER_LATENCY`` = 5 cycles.
+
+An east beat can still hold the type byte alone, when a segment ends at the type byte and the
+piece's last byte closed the east beat before. The type byte depends on no payload byte, and that
+beat is presented in the cycle after the beat before it, 6 cycles after the record's last payload
+beat.
 
 **Tag latency.** The tag latency is counted from the cycle in which a record's last payload beat
 is accepted to the cycle in which the east beat that carries the tag's last byte is presented,
@@ -413,6 +426,12 @@ GHASH job slot and its output slot are sure, so the latencies do not depend on t
 follows the portion stream of the planner (section 8.4). The ciphertext bytes of each record are
 gathered into 16-byte blocks on the record's block grid, and each block is given to the GHASH unit
 in the cycle after the beat that completes it is accepted.
+
+The builder plans every beat of a piece from the portion entry, including the split last beat of
+section 4.3. A piece's first beat normally waits one cycle after the last beat of the piece before.
+Where a segment ends inside a record's plaintext and the next segment of the same session goes on
+with that record in the live context, its first beat is taken in the cycle right after, so that
+the extra beat of a split costs no cycle of the block interval.
 
 8.2 GHASH unit
 --------------

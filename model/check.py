@@ -153,14 +153,28 @@ def check_layout(case, failures):
             checked += check_records(model, attributes["session"], setups, history, east, where, failures)
         elif name == "descriptor":
             descriptor = make_descriptor(attributes, where, model)
+            planned = model.preview(descriptor)
             west = deque()
-            for portion, portion_where in portion_lines:
+            position = 0
+            for index, (portion, portion_where) in enumerate(portion_lines):
                 piece = portion["piece"]
                 sent = portion.get("sent", piece)
+                first = portion["first"]
+                here = position
+                position += portion["last"] - first + 1
                 if piece == 0 and "sent" not in portion:
                     continue
-                start = max(portion["first"], tls_record.HEADER_BYTES) - tls_record.HEADER_BYTES
-                west.extend(engine.make_packet(pattern(start, sent), portion.get("user", descriptor.session)))
+
+                # East lane of the piece's first byte, whether the segment ends at
+                # its last plaintext byte or at the type byte, and whether the
+                # portion holds the type byte
+                lane = (here + max(0, tls_record.HEADER_BYTES - first)) % engine.BEAT_BYTES
+                type_offset = planned[index].record_length + tls_record.HEADER_BYTES if index < len(planned) else -1
+                ends_segment = index == len(portion_lines) - 1 and portion["last"] <= type_offset
+                type_inside = first < type_offset <= portion["last"]
+                start = max(first, tls_record.HEADER_BYTES) - tls_record.HEADER_BYTES
+                west.extend(engine.make_packet(pattern(start, sent), portion.get("user", descriptor.session),
+                                               lane, ends_segment, type_inside, piece))
             result = model.run(descriptor, west)
             if west:
                 failures.append(f"{where}: {len(west)} payload beats were not taken")

@@ -115,24 +115,42 @@ def keep_count(keep):
     return count
 
 
-def make_packet(data, user):
-    """One record piece as the flow generator must send it."""
+def make_packet(data, user, lane=0, ends_segment=False, type_inside=False, piece=None):
+    """One record piece as the flow generator must send it.
+
+    The piece's first byte takes east lane `lane`. A last beat that would reach
+    past the open east beat into one without tag bytes is split at the east beat
+    boundary: when the piece ends its segment (at its last plaintext byte or at
+    the type byte), or when the portion holds the type byte and it falls on lane
+    7. The split follows the piece's length `piece`, also when a faulty packet
+    carries more or fewer bytes. The model marks the bytes of every beat in keep,
+    which the engine reads only with pay_tlast.
+    """
+    piece = len(data) if piece is None else piece
+    last_start = BEAT_BYTES * ((max(piece, 1) - 1) // BEAT_BYTES)
+    reach = lane + piece - last_start
+    split = None
+    if reach > BEAT_BYTES and (ends_segment or (type_inside and reach == 2 * BEAT_BYTES - 1)):
+        split = last_start + BEAT_BYTES - lane
+    cuts = [0]
+    while True:
+        cut = cuts[-1]
+        cut = split if split is not None and cut < split < cut + BEAT_BYTES else cut + BEAT_BYTES
+        if cut >= len(data):
+            break
+        cuts.append(cut)
     beats = []
-    for i in range(0, max(len(data), 1), BEAT_BYTES):
-        chunk = data[i:i + BEAT_BYTES]
-        last = i + BEAT_BYTES >= len(data)
-        keep = keep_mask(len(chunk)) if last else 0xFF
-        beats.append(Beat(bytes(chunk).ljust(BEAT_BYTES, b"\0"), keep, last, user))
+    for n, start in enumerate(cuts):
+        end = cuts[n + 1] if n + 1 < len(cuts) else len(data)
+        chunk = data[start:end]
+        beats.append(Beat(bytes(chunk).ljust(BEAT_BYTES, b"\0"), keep_mask(len(chunk)), n == len(cuts) - 1, user))
     return beats
 
 
 def packet_bytes(beats):
     data = bytearray()
     for beat in beats:
-        if beat.last:
-            data += beat.data[:keep_count(beat.keep)]
-        else:
-            data += beat.data
+        data += beat.data[:keep_count(beat.keep)]
     return bytes(data)
 
 

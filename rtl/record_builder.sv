@@ -191,6 +191,16 @@ module record_builder (
         logic [3:0]  type_position;
     } op_t;
 
+    // Whether a piece's last beat reaches past the open east beat into one that
+    // holds no tag byte: the segment ends there, or the type byte takes its lane 7
+    function automatic logic splits(input logic [14:0] remaining, input logic [2:0] lane, input portion_t portion);
+        logic [4:0] reach;
+
+        reach = 5'(lane) + 5'(remaining[3:0]);
+        return (remaining <= 15'd8) & (reach > 5'd8)
+             & (portion.piece_ends_segment | (portion.type_inside & (reach == 5'd15)));
+    endfunction
+
     // Beat of a piece with remaining bytes from its start, at block position block
     // and east lane lane
     function automatic beat_t plan_beat(input logic [14:0] remaining, input logic [3:0] block,
@@ -203,6 +213,15 @@ module record_builder (
         beat.exists      = remaining != 15'd0;
         beat.count       = (remaining >= 15'd8) ? 4'd8 : remaining[3:0];
         beat.last        = remaining <= 15'd8;
+
+        // The flow generator splits such a last beat at the east beat boundary, so
+        // that no west beat completes two east beats. The first part fills the
+        // open east beat.
+        if (splits(remaining, lane, portion)) begin
+            beat.count = 4'd8 - 4'(lane);
+            beat.last  = 1'b0;
+        end
+
         beat.block       = block;
         beat.with_type   = beat.last & portion.type_inside;
         beat.bytes       = beat.count + 4'(beat.with_type);
@@ -824,6 +843,20 @@ module record_builder (
     beat_t       plan0;
     beat_t       plan1;
     beat_t       plan2;
+    beat_t       candidate_now;
+    beat_t       second_next;
+    logic        chain_ready;
+    logic        chain_last;
+    logic        chain_now;
+    logic        fits_chain;
+    logic        fits_chain_next;
+    logic        split0;
+    logic        split1;
+    logic [2:0]  split_rest;
+    logic [3:0]  block1;
+    logic [3:0]  block2;
+    logic [2:0]  lane1;
+    logic [2:0]  lane2;
     beat_t       first_own;
     beat_t       first_next;
     beat_t       first_span;
@@ -856,14 +889,35 @@ module record_builder (
     logic        block_grant;
 
     // The lane of every beat of a piece is the lane of its first, because all but
-    // the last carry eight bytes.
-    assign remaining1 = (remaining > 15'd8) ? remaining - 15'd8 : 15'd0;
-    assign remaining2 = (remaining > 15'd16) ? remaining - 15'd16 : 15'd0;
-    assign shift      = commit_beat;
+    // the last carry eight bytes. Only the second part of a split last beat starts
+    // at lane 0. Whether the beat now or the one after it splits, and the bytes
+    // left after the split (remaining + lane - 8, fewer than 8), are registered
+    // from the sequencer's next state, to keep them off the grant paths.
+    always_comb begin
+        remaining1 = (remaining > 15'd8) ? remaining - 15'd8 : 15'd0;
+        block1     = block + 4'd8;
+        lane1      = lane;
+        remaining2 = (remaining > 15'd16) ? remaining - 15'd16 : 15'd0;
+        block2     = block;
+        lane2      = lane;
+
+        if (split0) begin
+            remaining1 = {12'd0, split_rest};
+            block1     = block + 4'd8 - 4'(lane);
+            lane1      = 3'd0;
+            remaining2 = 15'd0;
+        end else if (split1) begin
+            remaining2 = {12'd0, split_rest};
+            block2     = block - 4'(lane);
+            lane2      = 3'd0;
+        end
+    end
+
+    assign shift = commit_beat;
 
     assign plan0 = plan_beat(remaining, block, lane, p0, carried_open);
-    assign plan1 = plan_beat(remaining1, block + 4'd8, lane, p0, carried_open);
-    assign plan2 = plan_beat(remaining2, block, lane, p0, carried_open);
+    assign plan1 = plan_beat(remaining1, block1, lane1, p0, carried_open);
+    assign plan2 = plan_beat(remaining2, block2, lane2, p0, carried_open);
 
     // The first beat after a group that ends the header, or the run into the next
     // header, starts after those bytes. A run that lets a beat follow takes the
@@ -884,7 +938,7 @@ module record_builder (
                         & (p0.piece_bytes != 15'd0) & p0_setup_done;
     assign mode_span    = virtual_go & span_ok & finish_run
                         & (p1.piece_bytes != 15'd0) & p1_setup_done;
-    assign mode_next    = p0_done & p1_beats_first & ~grant;
+    assign mode_next    = p0_done & p1_beats_first & (~grant | chain_now);
 
     // Resources in the next cycle when nothing is taken now. Setup jobs never enter
     // the queue in a cycle that grants a beat, so the grants leave them out.
@@ -910,6 +964,25 @@ module record_builder (
     assign fits_single = shift ? fits1 : fits0;
     assign fits_pair   = shift ? fits12 : fits01;
 
+    // A piece's last beat at its segment end is followed in the next cycle by the
+    // first beat of the session's next segment, where that one goes on with the
+    // record in the live context. A split last beat then costs no cycle of the
+    // block interval.
+    assign candidate_now = shift ? plan1 : plan0;
+    assign second_next   = plan_beat((p1.piece_bytes > 15'd8) ? p1.piece_bytes - 15'd8 : 15'd0, p1.block_low + 4'd8,
+                                     3'd0, p1, 1'b0);
+
+    assign chain_ready = p1_valid & p1_setup_done & p1.segment_first & ~p1.drop & ~p1.record_start
+                       & (p1.header_left == 3'd0) & (p1.piece_bytes != 15'd0) & ~p0.drop
+                       & matches_live(p1, live_valid, live_session, live_key_handle);
+    assign chain_last  = candidate_now.last & candidate_now.segment_end & chain_ready & ~pad_e & ~held_e;
+    assign chain_now   = op_fire & (op.kind == OP_WEST) & op.last & op.segment_end & chain_ready;
+
+    assign fits_chain      = fits_after(candidate_now, first_next, 1'b0, east_clear, credit_next, ghash_now, ghash_soon,
+                                        spare1, spare2, entry_valid, ~stop_in_header);
+    assign fits_chain_next = fits_after(first_next, second_next, 1'b0, east_clear, credit_next, ghash_now, ghash_soon,
+                                        spare1, spare2, entry_valid, ~stop_in_header);
+
     assign fits_own  = fits_alone(first_own, 1'b0, east_clear, credit_next, ghash_now, ghash_soon, spare1, spare2,
                                   next_visible, next_piece);
     assign fits_span = fits_alone(first_span, 1'b0, east_clear, credit_next, ghash_now, ghash_soon, spare1, spare2,
@@ -934,13 +1007,13 @@ module record_builder (
         end else if (block_grant) begin
             grant_next = 1'b0;
         end else if (mode_current) begin
-            grant_next = fits_single & (~grant | fits_pair) & ~drop_wait;
+            grant_next = fits_single & (~grant | fits_pair | (chain_last & fits_chain)) & ~drop_wait;
         end else if (mode_header) begin
             grant_next = fits_own;
         end else if (mode_span) begin
             grant_next = fits_span;
         end else if (mode_next) begin
-            grant_next = fits_next;
+            grant_next = fits_next & (~grant | fits_chain_next);
         end else begin
             grant_next = 1'b0;
         end
@@ -963,17 +1036,20 @@ module record_builder (
     // Op register load
     // ------------------------------------------------------------------------------
 
-    beat_t candidate_now;
     op_t   op_next;
 
-    // The beat that may be taken in this cycle, on the slot-0 portion. When it ends
-    // the record, its tag beats are counted from the lane after its type byte.
+    // The beat that may be taken in this cycle, on the slot-0 portion or, after a
+    // chained segment end, on slot 1. When it ends the record, its tag beats are
+    // counted from the lane after its type byte.
+    beat_t      op_beat;
+    portion_t   op_portion;
     logic [2:0] type_lane_after;
     logic [4:0] tag_beats;
 
-    assign candidate_now   = shift ? plan1 : plan0;
-    assign type_lane_after = lane_e + 3'(candidate_now.bytes);
-    assign tag_beats       = (5'(type_lane_after) + p0.tag_bytes + 5'd7) >> 3;
+    assign op_beat         = chain_now ? first_next : candidate_now;
+    assign op_portion      = chain_now ? p1 : p0;
+    assign type_lane_after = lane_e + 3'(op_beat.bytes);
+    assign tag_beats       = (5'(type_lane_after) + op_portion.tag_bytes + 5'd7) >> 3;
 
     always_comb begin
         op_next = '0;
@@ -1006,21 +1082,21 @@ module record_builder (
                 op_next.kind = OP_WEST;
             end
             op_next.held          = internal_grant & held_e & ~pad_e;
-            op_next.count         = candidate_now.count;
-            op_next.last          = candidate_now.last;
-            op_next.block         = candidate_now.block;
-            op_next.data_job      = candidate_now.data_job;
-            op_next.last_job      = candidate_now.last_job;
-            op_next.keystream     = candidate_now.keystream;
-            op_next.bytes         = candidate_now.bytes;
+            op_next.count         = op_beat.count;
+            op_next.last          = op_beat.last;
+            op_next.block         = op_beat.block;
+            op_next.data_job      = op_beat.data_job;
+            op_next.last_job      = op_beat.last_job;
+            op_next.keystream     = op_beat.keystream;
+            op_next.bytes         = op_beat.bytes;
             op_next.lane          = lane_e;
-            op_next.completes     = candidate_now.completes;
-            op_next.tag_wait      = (candidate_now.last_job & (p0.tag_bytes != 5'd0)) ? TAG_WAIT - 4'(tag_beats)
-                                                                                      : 4'd0;
+            op_next.completes     = op_beat.completes;
+            op_next.tag_wait      = (op_beat.last_job & (op_portion.tag_bytes != 5'd0)) ? TAG_WAIT - 4'(tag_beats)
+                                                                                        : 4'd0;
             op_next.segment_first = ~segment_open_e;
-            op_next.segment_end   = candidate_now.segment_end;
-            op_next.session       = p0.session;
-            op_next.type_position = p0.type_position;
+            op_next.segment_end   = op_beat.segment_end;
+            op_next.session       = op_portion.session;
+            op_next.type_position = op_portion.type_position;
         end
     end
 
@@ -1158,6 +1234,20 @@ module record_builder (
     // Sequencer registers
     // ------------------------------------------------------------------------------
 
+    logic [14:0] remaining_next;
+    portion_t    p0_next;
+    logic [3:0]  split_sum_next;
+    logic        split0_next;
+    logic        split1_next;
+
+    assign remaining_next = advance ? p1.piece_bytes : remaining_e;
+    assign p0_next        = advance ? p1 : p0;
+    assign split_sum_next = remaining_next[3:0] + 4'(lane_next);
+    assign split0_next    = splits(remaining_next, lane_next, p0_next);
+    assign split1_next    = (remaining_next > 15'd8) & (remaining_next <= 15'd16) & (split_sum_next != 4'd0)
+                          & ~split_sum_next[3]
+                          & (p0_next.piece_ends_segment | (p0_next.type_inside & (split_sum_next == 4'd7)));
+
     always_ff @(posedge clk) begin
         if (rst) begin
             entry_valid   <= 1'b0;
@@ -1170,6 +1260,9 @@ module record_builder (
             tail_left     <= '0;
             block         <= '0;
             lane          <= '0;
+            split0        <= 1'b0;
+            split1        <= 1'b0;
+            split_rest    <= '0;
             segment_open  <= 1'b0;
             carried_open  <= 1'b0;
             east_wait     <= '0;
@@ -1219,6 +1312,9 @@ module record_builder (
             end
 
             lane         <= lane_next;
+            split0       <= split0_next;
+            split1       <= split1_next;
+            split_rest   <= split_sum_next[2:0];
             segment_open <= segment_open_next;
             carried_open <= carried_open_next;
             east_wait    <= east_wait_next;

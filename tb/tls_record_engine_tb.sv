@@ -276,7 +276,7 @@ module tls_record_engine_tb;
                  expected.cipher_src);
     end
     else if (expected.cipher_src >= 0) begin
-      if (expected.follower && !expected.strict) begin
+      if (expected.follower && !expected.plain) begin
         follower_checks++;
         if (east_present != east_previous + 1)
           fail($sformatf("segment %0d beat %0d: second beat of one west beat came %0d cycles after the first",
@@ -1152,11 +1152,10 @@ module tls_record_engine_tb;
       note("DR-5 segment ends at every offset of the type byte and the tag, other sessions between");
     endtask
 
-    // SR-1: a west beat that completes two east beats, with the second beat timed
-    // from that west beat like every other ciphertext beat
+    // SR-1: segment ends where one west beat would complete two east beats. Every
+    // east beat with plaintext is a cipher sample, also the second of such a pair.
     task test_sr1();
       session_random_setup(11, 6);
-      stim.strict_followers = 1'b1;
       stim.emit(make_desc(11, 1460, 2000));
       stim.emit(make_desc(11, 1460, 2000));
       for (int length = 8; length <= 64; length += 8) begin
@@ -1166,9 +1165,8 @@ module tls_record_engine_tb;
       end
       stim.emit(make_desc(11, model.sess_length[11] + 22 - model.sess_offset[11], 30));
       wait_idle(400000);
-      stim.strict_followers = 1'b0;
-      note($sformatf("SR-1 second beats of one west beat timed from it: %0d beats, latency up to %0d", strict_seconds,
-                     strict_max));
+      note($sformatf("SR-1 segment ends after split last beats: %0d second beats with plaintext, latency up to %0d",
+                     strict_seconds, strict_max));
     endtask
 
     task test_edges();
@@ -1942,8 +1940,8 @@ module tls_record_engine_tb;
         $display("FIGURE cipher_latency_min_cycles %0d", cipher_min);
         $display("FIGURE tag_latency_cycles %0d", tag_max);
         $display("FIGURE tag_latency_min_cycles %0d", tag_min);
-        note($sformatf("latency samples: cipher %0d, tag %0d, second beats %0d", cipher_samples,
-                       tag_samples, follower_checks));
+        note($sformatf("latency samples: cipher %0d (second beats with plaintext %0d), tag %0d, type bytes alone %0d",
+                       cipher_samples, strict_seconds, tag_samples, follower_checks));
         note($sformatf("records whose tag beat waited for a late first beat of the next record: %0d (tag latency %0d to %0d)",
                        late_records, late_records > 0 ? late_min : 0, late_records > 0 ? late_max : 0));
         note($sformatf("samples dropped from a length error to its segment end: cipher %0d, tag %0d, second beats %0d",

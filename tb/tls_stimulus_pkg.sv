@@ -26,7 +26,7 @@ package tls_stimulus_pkg;
     int        beat;
     int        cipher_src;
     bit        follower;
-    bit        strict;
+    bit        plain;
     int        tag_src;
     int        tag_next;
     bit        cipher_fault;
@@ -109,7 +109,6 @@ package tls_stimulus_pkg;
     int         gen_large_pct;
     int         gen_segment_max;
     bit         wrong_count;
-    bit         strict_followers;
     bit         block_errors;
     bit         block_session [256];
     bit         block_handle  [256];
@@ -139,7 +138,6 @@ package tls_stimulus_pkg;
       gen_large_pct   = 5;
       gen_segment_max = 16383;
       wrong_count     = 1'b0;
-      strict_followers = 1'b0;
       block_errors    = 1'b0;
       last_session   = -1;
       for (int s = 0; s < 256; s++) begin
@@ -182,6 +180,7 @@ package tls_stimulus_pkg;
       int             tag_beat [$];
       int             byte_ord [];
       bit             byte_tag [];
+      bit             byte_type [];
       int             status;
       int             session;
       int             count;
@@ -204,7 +203,14 @@ package tls_stimulus_pkg;
       int             length_errors;
       int             user_errors;
       int             fault_from;
+      int             lane_first;
+      int             split_at;
+      int             reach;
+      int             cut;
+      int             beat_index;
+      int             beat_start [$];
       bit             allow_errors;
+      bit             plain_in;
       bit             has_tag;
       west_beat_t     beat;
       east_beat_t     expected;
@@ -249,21 +255,49 @@ package tls_stimulus_pkg;
         first_index = acc_cycle.size();
         if (mode != 0 && fault_from < 0)
           fault_from = first_index;
+
+        // Beats start every 8 bytes. A last beat that would reach into an east beat
+        // without tag bytes, at the segment end or with the type byte in its lane 7,
+        // is split at the east beat boundary.
+        lane_first = (portions[k].seg_first + ((portions[k].rec_first < 5) ? 5 - portions[k].rec_first : 0)) % 8;
+        reach      = lane_first + count - 8 * ((count - 1) / 8);
+        split_at   = -1;
+        if (reach > 8 && ((k == portions.size() - 1 && portions[k].rec_first + portions[k].count <= portions[k].length + 6)
+                          || (portions[k].plain_done && portions[k].rec_first + portions[k].count > portions[k].length + 5
+                              && reach == 15)))
+          split_at = 8 * ((count - 1) / 8) + 8 - lane_first;
+        // A long packet keeps pay_tlast off the beat with the piece's last byte
+        if (mode == 2 && split_at >= 0 && count + extra < split_at + 9) begin
+          for (int i = count + extra; i < split_at + 9; i++)
+            packet.push_back(8'(random_word(rng)));
+          extra = split_at + 9 - count;
+        end
+        beat_start = {};
+        cut        = 0;
+        while (cut < sent + extra) begin
+          beat_start.push_back(cut);
+          cut = (split_at >= 0 && cut < split_at && cut + 8 > split_at) ? split_at : cut + 8;
+        end
+        beats = beat_start.size();
+
+        beat_index = 0;
         for (int i = 0; i < count; i++) begin
           plain.push_back(i < sent ? packet[i] : 8'h00);
-          ord_beat.push_back(i < sent ? first_index + i / 8 : -1);
+          if (beat_index + 1 < beats && beat_start[beat_index+1] <= i)
+            beat_index++;
+          ord_beat.push_back(i < sent ? first_index + beat_index : -1);
           ord_error.push_back(mode != 0);
         end
         if (mode != 0)
           length_errors++;
-        beats = (sent + extra + 7) / 8;
         for (int j = 0; j < beats; j++) begin
+          cut       = (j + 1 < beats) ? beat_start[j+1] : sent + extra;
           beat.data = {random_word(rng), random_word(rng)};
           for (int i = 0; i < 8; i++)
-            if (8 * j + i < sent + extra)
-              beat.data[8*i +: 8] = packet[8*j+i];
+            if (beat_start[j] + i < cut)
+              beat.data[8*i +: 8] = packet[beat_start[j]+i];
           beat.last = (j == beats - 1);
-          beat.keep = beat.last ? keep_mask(sent + extra - 8 * j) : 8'hff;
+          beat.keep = beat.last ? keep_mask(cut - beat_start[j]) : 8'hff;
           beat.user = 8'(session);
           if (allow_errors && mode == 0 && random_chance(rng, err_user_pct)) begin
             beat.user = 8'(session) ^ 8'(random_range(rng, 1, 255));
@@ -294,8 +328,9 @@ package tls_stimulus_pkg;
       end
 
       // Role of each wire byte, and the beat of each record's tag latency
-      byte_ord = new[wire_bytes.size()];
-      byte_tag = new[wire_bytes.size()];
+      byte_ord  = new[wire_bytes.size()];
+      byte_tag  = new[wire_bytes.size()];
+      byte_type = new[wire_bytes.size()];
       position = 0;
       foreach (portions[k]) begin
         length  = portions[k].length;
@@ -310,7 +345,8 @@ package tls_stimulus_pkg;
             byte_ord[position] = portions[k].plain_first + portions[k].plain_count - 1;
           else
             byte_ord[position] = -1;
-          byte_tag[position] = (offset >= length + 6);
+          byte_tag[position]  = (offset >= length + 6);
+          byte_type[position] = (offset == length + 5);
           position++;
         end
         last_offset = portions[k].rec_first + portions[k].count - 1;
@@ -346,6 +382,7 @@ package tls_stimulus_pkg;
         bytes_in      = (wire_bytes.size() - 8 * b < 8) ? wire_bytes.size() - 8 * b : 8;
         expected.data = '0;
         has_tag       = 1'b0;
+        plain_in      = 1'b0;
         last_ord      = -1;
         for (int i = 0; i < bytes_in; i++) begin
           expected.data[8*i +: 8] = wire_bytes[8*b+i];
@@ -353,6 +390,8 @@ package tls_stimulus_pkg;
             has_tag = 1'b1;
           if (byte_ord[8*b+i] >= 0)
             last_ord = byte_ord[8*b+i];
+          if (byte_ord[8*b+i] >= 0 && !byte_type[8*b+i])
+            plain_in = 1'b1;
         end
         expected.keep       = keep_mask(bytes_in);
         expected.last       = (b == beat_count - 1);
@@ -370,7 +409,7 @@ package tls_stimulus_pkg;
           expected.cipher_fault = ord_error[last_ord] || (fault_from >= 0 && ord_beat[last_ord] >= fault_from);
         end
         expected.follower = (expected.cipher_src >= 0 && expected.cipher_src == previous_src);
-        expected.strict   = strict_followers;
+        expected.plain    = plain_in;
         previous_src      = (last_ord >= 0) ? ord_beat[last_ord] : -1;
         expected.tag_src   = -1;
         expected.tag_next  = -1;

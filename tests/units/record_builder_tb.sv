@@ -476,12 +476,19 @@ module record_builder_tb;
 
     typedef enum int { PIECE_GOOD, PIECE_SHORT, PIECE_LONG, PIECE_USER } piece_error_t;
 
-    // Packet of one piece, with an optional error
+    // Packet of one piece, with an optional error. A last beat that would reach
+    // past the open east beat into one without tag bytes, at the segment end or
+    // with the type byte on lane 7, is split at the east beat boundary.
     task automatic send_piece(input int session, input Record record, input int cipher_low, input int count,
-                              input piece_error_t error);
+                              input piece_error_t error, input int lane = 0, input bit ends_segment = 1'b0,
+                              input bit type_inside = 1'b0);
         int sent;
         int total;
         int beats;
+        int last_start;
+        int split_at;
+        int cut;
+        int starts[$];
 
         sent  = count;
         total = count;
@@ -502,12 +509,28 @@ module record_builder_tb;
             record.errored = 1'b1;
         end
 
-        beats = (total + 7) / 8;
+        last_start = 8 * ((count - 1) / 8);
+        split_at   = -1;
+        if (lane + count - last_start > 8 && (ends_segment || (type_inside && lane + count - last_start == 15))) begin
+            split_at = last_start + 8 - lane;
+        end
+
+        // A long packet keeps pay_tlast off the beat with the piece's last byte
+        if (error == PIECE_LONG && split_at >= 0 && total < split_at + 9) begin
+            total = split_at + 9 + $urandom_range(7);
+        end
+        cut        = 0;
+        while (cut < total) begin
+            starts.push_back(cut);
+            cut = (split_at >= 0 && cut < split_at && cut + 8 > split_at) ? split_at : cut + 8;
+        end
+        beats = starts.size();
+
         for (int b = 0; b < beats; b++) begin
             pay_beat_t beat;
             int        here;
 
-            here       = (b == beats - 1) ? total - 8 * b : 8;
+            here       = ((b == beats - 1) ? total : starts[b + 1]) - starts[b];
             beat.data  = '0;
             beat.keep  = 8'hff >> (8 - here);
             beat.last  = (b == beats - 1);
@@ -522,7 +545,7 @@ module record_builder_tb;
                 int c;
                 byte unsigned value;
 
-                c = 8 * b + i;
+                c = starts[b] + i;
                 value = $urandom();
                 if (record != null && c < sent) begin
                     value = record.plain[cipher_low + c];
@@ -639,15 +662,27 @@ module record_builder_tb;
             end
 
             if (cipher_high > cipher_low) begin
-                send_piece(session, record, cipher_low - 5, cipher_high - cipher_low, error);
+                int  lane;
+                bit  ends_segment;
+                bit  type_inside;
+                bit  split;
+                int  last_start;
+                int  reach;
+
+                lane         = (wire_bytes - left + cipher_low - offset) % 8;
+                ends_segment = (take == left) && (offset + take <= record_length + 6);
+                type_inside  = has_last && (offset + take > record_length + 5);
+                last_start   = 8 * ((cipher_high - cipher_low - 1) / 8);
+                reach        = lane + cipher_high - cipher_low - last_start;
+                split        = (reach > 8) && (ends_segment || (type_inside && reach == 15));
+                send_piece(session, record, cipher_low - 5, cipher_high - cipher_low, error, lane, ends_segment,
+                           type_inside);
                 if (!drop && has_last) begin
-                    int beats;
                     int first_byte;
 
                     // The last beat completes a block and leaves its rest and the
                     // type byte to a second, LAST, job
-                    beats      = (cipher_high - cipher_low + 7) / 8;
-                    first_byte = cipher_low - 5 + 8 * (beats - 1);
+                    first_byte = cipher_low - 5 + last_start + (split ? 8 - lane : 0);
                     record.data_then_last = (first_byte % 16 != 0) && (first_byte % 16 + record_length - first_byte >= 16);
                     record.last_beat = record.beat_of[record_length - 1];
                     if (record.last_beat < 0) begin
@@ -947,8 +982,10 @@ module record_builder_tb;
         end
 
         // Cipher latency: an east beat without tag bytes is completed by the west
-        // beat of its last ciphertext byte, and only the first east beat that a west
-        // beat completes is counted.
+        // beat of its last ciphertext byte. Every such beat with plaintext is
+        // counted, also the second of two that one west beat completes, so that a
+        // split last beat missing from the design shows as a second latency. A beat
+        // with the type byte alone gives no sample.
         begin
             int previous;
 
@@ -957,13 +994,18 @@ module record_builder_tb;
                 int  completing;
                 bit  tag_beat;
                 bit  clean;
+                bit  plain;
 
                 completing = -1;
                 tag_beat   = 1'b0;
                 clean      = 1'b1;
+                plain      = 1'b0;
                 for (int i = 8 * b; i < 8 * b + 8 && i < segment.bytes.size(); i++) begin
                     if (segment.kinds[i] == KIND_TAG || segment.kinds[i] == KIND_CARRY_TAG) begin
                         tag_beat = 1'b1;
+                    end
+                    if (segment.kinds[i] == KIND_CIPHER) begin
+                        plain = 1'b1;
                     end
                     if (segment.kinds[i] == KIND_CIPHER || segment.kinds[i] == KIND_TYPE) begin
                         completing = segment.beats[i];
@@ -972,10 +1014,10 @@ module record_builder_tb;
                         end
                     end
                 end
-                if (completing >= 0 && completing == previous) begin
+                if (completing >= 0 && completing == previous && plain && !tag_beat) begin
                     cover_two_beats++;
                 end
-                if (completing >= 0 && completing != previous && !tag_beat && clean) begin
+                if (completing >= 0 && plain && !tag_beat && clean) begin
                     int latency;
 
                     latency = int'(received_cycle[b] - accept_cycle[completing]);
