@@ -228,7 +228,9 @@ The plaintext bytes of a portion (record offsets 5 to L + 4 inside it) form one 
 flow generator sends each piece as one packet: it starts at lane 0, every beat but the last
 carries 8 bytes, and the last beat carries ``pay_tlast`` with its byte count in ``pay_tkeep``
 (ones from lane 0 up, so ``8'h07`` is three bytes). No beat carries bytes of two pieces. A
-portion without plaintext bytes has no packet.
+portion without plaintext bytes has no packet. Packets arrive in the order of their descriptors,
+and within a segment in the order of its portions. Every beat carries the descriptor's session in
+``pay_tuser``.
 
 The last beat is split in two where its bytes would fill the end of one east beat and the start of
 the next, and that next east beat holds no tag byte. This is the case when the piece ends its
@@ -236,9 +238,7 @@ segment (the segment ends at the piece's last plaintext byte or at the type byte
 when the portion holds the type byte and the type byte falls on lane 7 of the next east beat. The
 first of the two beats carries the bytes up to the east beat boundary without ``pay_tlast``, and
 the second carries the rest with ``pay_tlast``. The east lane of a piece's first byte is its
-position in the segment modulo 8, which the flow generator knows from its layout. Packets arrive in the order of their descriptors,
-and within a segment in the order of its portions. Every beat carries the descriptor's session in
-``pay_tuser``.
+position in the segment modulo 8, which the flow generator knows from its layout.
 
 The ciphertext, the type byte and the tag of a record are computed in the segment that carries
 the record's last plaintext byte, even where they lie beyond its end. Bytes beyond its end (the

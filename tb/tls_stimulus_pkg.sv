@@ -206,11 +206,14 @@ package tls_stimulus_pkg;
       int             lane_first;
       int             split_at;
       int             reach;
+      int             stop;
       int             cut;
       int             beat_index;
       int             beat_start [$];
       bit             allow_errors;
       bit             plain_in;
+      bit             ends_segment;
+      bit             type_inside;
       bit             has_tag;
       west_beat_t     beat;
       east_beat_t     expected;
@@ -259,13 +262,15 @@ package tls_stimulus_pkg;
         // Beats start every 8 bytes. A last beat that would reach into an east beat
         // without tag bytes, at the segment end or with the type byte in its lane 7,
         // is split at the east beat boundary.
-        lane_first = (portions[k].seg_first + ((portions[k].rec_first < 5) ? 5 - portions[k].rec_first : 0)) % 8;
-        reach      = lane_first + count - 8 * ((count - 1) / 8);
-        split_at   = -1;
-        if (reach > 8 && ((k == portions.size() - 1 && portions[k].rec_first + portions[k].count <= portions[k].length + 6)
-                          || (portions[k].plain_done && portions[k].rec_first + portions[k].count > portions[k].length + 5
-                              && reach == 15)))
+        lane_first   = (portions[k].seg_first + ((portions[k].rec_first < 5) ? 5 - portions[k].rec_first : 0)) % 8;
+        reach        = lane_first + count - 8 * ((count - 1) / 8);
+        stop         = portions[k].rec_first + portions[k].count;
+        ends_segment = (k == portions.size() - 1) && (stop <= portions[k].length + 6);
+        type_inside  = portions[k].plain_done && (stop > portions[k].length + 5);
+        split_at     = -1;
+        if (reach > 8 && (ends_segment || (type_inside && reach == 15)))
           split_at = 8 * ((count - 1) / 8) + 8 - lane_first;
+
         // A long packet keeps pay_tlast off the beat with the piece's last byte
         if (mode == 2 && split_at >= 0 && count + extra < split_at + 9) begin
           for (int i = count + extra; i < split_at + 9; i++)
