@@ -163,12 +163,15 @@ set core_reset_flops  [get_cells u_core_reset_sync.stage1_n*]
 set apb_reset_flops   [get_cells u_apb_reset_sync.stage1_n*]
 
 # rst_n is asynchronous and enters the first flop of its synchronizer, which
-# synchronizes both assertion and release.
+# synchronizes both assertion and release. The input delay of 0 only gives the
+# port an arrival, so that the bound below applies to a plain D input.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_flops
 # rst_n has no clock, so it has no hold relation.
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_flops
 
 # apb_presetn enters its own synchronizer in the same way.
+set_input_delay 0 -clock apb_pclk [get_ports apb_presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports apb_presetn] -to $apb_reset_flops
 # apb_presetn has no clock, so it has no hold relation.
 set_false_path -hold -from [get_ports apb_presetn] -to $apb_reset_flops

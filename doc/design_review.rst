@@ -11,9 +11,10 @@ TLS Record Engine Design Review Table
 
 The architecture was reviewed against the requirements before design work, and the plan was
 corrected for every finding (DR-1 to DR-8). The rows SP-1 onwards were found while the
-specification, the reference model and the context-pipeline model were written, and the rows SR-4
-to SR-6 concern the resets. SR-4 and SR-5 failed their tests before the fix. Each row names the
-testbench run or directed test, or the flow run, that covers it. Severity is high where the
+specification, the reference model and the context-pipeline model were written, and the rows SR-1
+to SR-6 were checked with directed tests against the finished RTL. SR-1, SR-3, SR-4 and SR-5 failed
+their tests before the fix. Each row names the testbench run or directed test, or the flow run,
+that covers it. Severity is high where the
 engine would send wrong bytes or miss a locked target, and medium where a target or a rule of use
 is at risk.
 
@@ -77,6 +78,26 @@ is at risk.
    SP-9  low      In the context model, the rule that a write- Kept for the fixed bank timing; the model    Murphi model, fault 3
                   back wins the bank cycle protects no data,   records that a fault there is masked.
                   because forwarding covers the same case.
+   SR-1  high     A west beat that ends a segment can complete The flow generator splits such a last beat   run edges, test SR-1;
+                  two east beats, whose latencies then differ  at the east beat boundary (specification     second beats are cipher
+                  (6 against 5 seen), and where the type byte  section 4.3), so each east beat with         samples in every run;
+                  takes lane 7 the same happens inside a       plaintext has a west beat of its own. The    run workload
+                  segment. The same-session segment after it   next same-session segment's first beat is
+                  must still keep the block rate.              taken in the cycle after the split beat, so
+                                                               the block interval stays 4.000. A beat
+                                                               holding the type byte alone follows the beat
+                                                               before it by one cycle, as stated in section
+                                                               7 (replaces SP-1).
+   SR-2  high     A record left open while a session on        None needed. L·H is never kept alone,        run context, test SR-2
+                  another key starts or ends a record of       because bank 1 holds each session's mask
+                  another length must still be tagged with its M = E(K, J0) XOR L·H (SP-3), which is saved
+                  own L·H.                                     and restored with the rest of the context.
+   SR-3  high     The engine laid an invalid session's segment The descriptor carries the segment's         run errors, test SR-3;
+                  out from record offset 0, but the flow       packet_count in ten reserved bits, and       layout case
+                  generator lays it out from its own offset,   exactly that many packets are dropped for an invalid_across_records;
+                  so a segment that finishes a record brought  invalid session. Their beats are taken every controller unit test
+                  one packet more and the next session took it other cycle, so the next packet keeps its
+                  as its own plaintext.                        fixed latency.
    SR-4  high     The reset synchronizer cleared its flops     Three plain flops synchronize assertion too. run reset_core,
                   asynchronously, so the reset reached the     The second stage holds pay_tready,           reset_apb, reset_both;
                   other flops' D inputs at any time, and some  desc_ready, seg_tvalid, apb_pready and new   assertions in

@@ -56,10 +56,12 @@ A testbench uses ``engine.Engine`` as shown below. A west payload stream is a ``
    ``session_close(s)``                makes session s invalid
    ``core_reset()``                    every session invalid, counters cleared, keys kept
    ``preview(descriptor)``             portions the flow generator must send, without side effects
+   ``packet_count(descriptor)``        the descriptor's ``packet_count``, from the same layout
    ``run(descriptor, west)``           takes the pieces from ``west``, returns portions and beats
    ``session_read(s)``                 valid bit, key handle, sequence, record offset and length
    ``counters``                        the five counters of section 5.1, saturating at 65,535
-   ``make_packet(data, user)``         the beats of one piece as the flow generator sends it
+   ``make_packet(data, user, ...)``    the beats of one piece as the flow generator sends it, with
+                                       the split last beat from the lane and the segment end
    =================================== =========================================================
 
 1.2 Known-Answer Vectors
@@ -116,6 +118,8 @@ below.
    ``split_20_33_19`` and others  the RFC 8448 record in splits of 20/33/19, 55/17 and 1/4/67
    ``format_errors``              reserved bits, lengths of 0 and 16,385, state left unchanged
    ``invalid_sessions``           sessions never set up and closed, pieces taken and dropped
+   ``invalid_across_records``     invalid sessions whose records run across segments, laid out from
+                                  the flow generator's own record offset
    ``short_piece``                13 of 20 bytes sent, zero plaintext for the rest
    ``long_piece``                 30, 21 and 24 of 20 bytes sent, extra bytes dropped
    ``wrong_user``                 three beats with another session in ``pay_tuser``
@@ -143,6 +147,9 @@ do the same or the model must be changed.
 
 * A format error is checked before the session's valid bit, so a bad descriptor for an invalid
   session counts in ``ERR_DESC`` only.
+* A descriptor line without ``packets`` gets the count of the flow generator's layout. The flow
+  generator keeps its own record offset of a session while the session is invalid, and the
+  engine drops exactly ``packet_count`` packets.
 * The packet of a drop portion is taken up to ``pay_tlast`` without a length check, so it never
   counts in ``ERR_LENGTH``. Its beats still count in ``ERR_USER`` when ``pay_tuser`` differs.
 * The byte count of a ``pay_tlast`` beat is the number of enables from lane 0 up to the first clear

@@ -191,10 +191,17 @@ One descriptor describes one TCP segment. Its fields are given below.
    21:8       ``segment_length``   wire bytes of the segment, 1 to 16,383
    36:22      ``record_length``    plaintext bytes of every record that starts in the
                                    segment, 1 to 16,384
-   47:37      reserved             must be zero
+   46:37      ``packet_count``     packets of the segment, 0 to 713
+   47         reserved             must be zero
    ========== ==================== =========================================================
 
 ``record_length`` is checked even when no record starts in the segment.
+
+``packet_count`` is the number of record pieces in the flow generator's layout of the segment
+(section 4.3), and it must be correct in every descriptor. The engine reads it only for an invalid
+session, whose record offset it cannot know (section 6). A segment holds at most 713 pieces. This
+is reached with records of 1 byte by a segment of 16,383 bytes that begins on a record's plaintext
+byte and so holds that byte, 711 whole records and the plaintext byte of one more.
 
 4.2 Record
 ----------
@@ -233,6 +240,10 @@ wire bytes is laid out by this rule, which the flow generator must also follow:
 3. P advances by T. When P reaches W the record is complete, P returns to 0 and the sequence
    number advances by one.
 
+The flow generator keeps P and L of every session itself and lays out every segment by this rule,
+also while the session is invalid in the engine. Software sets a session up only at a record
+boundary, where both sides start at P = 0.
+
 The plaintext bytes of a portion (record offsets 5 to L + 4 inside it) form one record piece. The
 flow generator sends each piece as one packet: it starts at lane 0, every beat but the last
 carries 8 bytes, and the last beat carries ``pay_tlast`` with its byte count in ``pay_tkeep``
@@ -240,6 +251,14 @@ carries 8 bytes, and the last beat carries ``pay_tlast`` with its byte count in 
 portion without plaintext bytes has no packet. Packets arrive in the order of their descriptors,
 and within a segment in the order of its portions. Every beat carries the descriptor's session in
 ``pay_tuser``.
+
+The last beat is split in two where its bytes would fill the end of one east beat and the start of
+the next, and that next east beat holds no tag byte. This is the case when the piece ends its
+segment (the segment ends at the piece's last plaintext byte or at the type byte after it), and
+when the portion holds the type byte and the type byte falls on lane 7 of the next east beat. The
+first of the two beats carries the bytes up to the east beat boundary without ``pay_tlast``, and
+the second carries the rest with ``pay_tlast``. The east lane of a piece's first byte is its
+position in the segment modulo 8, which the flow generator knows from its layout.
 
 The ciphertext, the type byte and the tag of a record are computed in the segment that carries
 the record's last plaintext byte, even where they lie beyond its end. Bytes beyond its end (the
@@ -344,13 +363,13 @@ Errors never stop the engine. Each one is counted in the counter named below.
    ====================================== ================= ==================================================
    Case                                   Counter           Behaviour
    ====================================== ================= ==================================================
-   reserved descriptor bits set,          ``ERR_DESC``      descriptor dropped, no packet consumed, no
+   reserved descriptor bit set,           ``ERR_DESC``      descriptor dropped, no packet consumed, no
    ``segment_length`` 0, or                                 segment sent, session state unchanged
    ``record_length`` 0 or over 16,384
-   descriptor for an invalid session      ``ERR_SESSION``   the segment is laid out as if the session
-                                                            were at record offset 0; each piece's packet
-                                                            is consumed up to its ``pay_tlast`` and
-                                                            dropped; no segment is sent
+   descriptor for an invalid session      ``ERR_SESSION``   nothing is laid out, exactly ``packet_count``
+                                                            packets are consumed up to their
+                                                            ``pay_tlast`` and dropped, and no segment is
+                                                            sent
    piece too short (``pay_tlast``         ``ERR_LENGTH``    the missing bytes are taken as zero plaintext,
    before the piece's byte count)                           the segment is sent with its full length
    piece too long (no ``pay_tlast`` on    ``ERR_LENGTH``    the extra bytes are consumed and dropped up to
@@ -380,10 +399,15 @@ acceptance of its last, divided by its number of 16-byte blocks.
 
 **Cipher latency.** The latency of a ciphertext beat is counted from the cycle in which the west
 beat that completes an east beat is accepted to the cycle in which that east beat is first
-presented with ``seg_tvalid`` high, with ``seg_tready`` held high. An east beat is completed by
-the west beat that supplies its last ciphertext byte, if it holds no tag byte. When one west beat
-completes two east beats (at the end of a segment, or where the type byte closes an east beat),
-the latency is counted to the first, and the second follows in the next cycle. The cipher latency is fixed at ``CIPHER_LATENCY`` = 5 cycles.
+presented with ``seg_tvalid`` high, with ``seg_tready`` held high. An east beat that holds
+ciphertext of plaintext bytes and no tag byte is completed by the west beat that supplies its last
+plaintext byte. With the split last beat of section 4.3, every such east beat is completed by a
+west beat of its own. The cipher latency is fixed at ``CIPHER_LATENCY`` = 5 cycles.
+
+An east beat can still hold the type byte alone, when a segment ends at the type byte and the
+piece's last byte closed the east beat before. The type byte depends on no payload byte, and that
+beat is presented in the cycle after the beat before it, 6 cycles after the record's last payload
+beat.
 
 **Tag latency.** The tag latency is counted from the cycle in which a record's last payload beat
 is accepted to the cycle in which the east beat that carries the tag's last byte is presented,
@@ -425,6 +449,12 @@ GHASH job slot and its output slot are sure, so the latencies do not depend on t
 follows the portion stream of the planner (section 8.4). The ciphertext bytes of each record are
 gathered into 16-byte blocks on the record's block grid, and each block is given to the GHASH unit
 in the cycle after the beat that completes it is accepted.
+
+The builder plans every beat of a piece from the portion entry, including the split last beat of
+section 4.3. A piece's first beat normally waits one cycle after the last beat of the piece before.
+Where a segment ends inside a record's plaintext and the next segment of the same session goes on
+with that record in the live context, its first beat is taken in the cycle right after, so that
+the extra beat of a split costs no cycle of the block interval.
 
 8.2 GHASH unit
 --------------
@@ -478,6 +508,11 @@ the portion processes. A portion processes the ciphertext bytes of its own plain
 type byte when it carries the record's last plaintext byte. The planner runs ahead of the builder
 as far as the keystream buffer has room (8 blocks), and issues a job only when its result has a
 reserved place there.
+
+For an invalid session the planner lays out nothing. It sends one drop portion for each packet of
+``packet_count``, and the builder consumes each such packet up to its ``pay_tlast``. The length of
+a dropped packet is not known, so its beats are taken every other cycle, and the first beat of the
+next packet is never taken before ``pay_tlast`` has been seen.
 
 The portion entry carries the session, the key handle, the record length L, the portion's first
 and last record offsets, whether it is the first or the last portion of its segment, and whether

@@ -18,7 +18,7 @@ STATEMENTS = {
     "close":      ({"session"}, set()),
     "clear":      (set(), set()),
     "reset":      (set(), set()),
-    "descriptor": (set(), {"session", "segment", "record", "reserved", "word"}),
+    "descriptor": (set(), {"session", "segment", "record", "packets", "reserved", "word"}),
     "portion":    ({"first", "last", "piece"}, {"seq", "sent", "user", "drop"}),
     "segment":    (set(), {"length", "bytes", "none"}),
     "counters":   ({"desc", "session", "length", "user", "wraps"}, set()),

@@ -12,6 +12,7 @@ import tls_record
 SESSIONS        = 256
 SEGMENT_MAX     = 16383
 RECORD_MAX      = 16384
+PACKETS_MAX     = 1023
 COUNTER_MAX     = 65535
 SEQUENCE_MODULO = 2 ** 64
 BEAT_BYTES      = 8
@@ -32,6 +33,7 @@ class Descriptor:
     session:        int
     segment_length: int
     record_length:  int
+    packets:        int = 0
     reserved:       int = 0
 
     @classmethod
@@ -39,13 +41,15 @@ class Descriptor:
         return cls(session=word & 0xFF,
                    segment_length=(word >> 8) & 0x3FFF,
                    record_length=(word >> 22) & 0x7FFF,
-                   reserved=(word >> 37) & 0x7FF)
+                   packets=(word >> 37) & 0x3FF,
+                   reserved=(word >> 47) & 0x1)
 
     def word(self):
         return (self.session
                 | self.segment_length << 8
                 | self.record_length << 22
-                | self.reserved << 37)
+                | self.packets << 37
+                | self.reserved << 47)
 
     def format_ok(self):
         return (self.reserved == 0
@@ -111,24 +115,42 @@ def keep_count(keep):
     return count
 
 
-def make_packet(data, user):
-    """One record piece as the flow generator must send it."""
+def make_packet(data, user, lane=0, ends_segment=False, type_inside=False, piece=None):
+    """One record piece as the flow generator must send it.
+
+    The piece's first byte takes east lane `lane`. A last beat that would reach
+    past the open east beat into one without tag bytes is split at the east beat
+    boundary: when the piece ends its segment (at its last plaintext byte or at
+    the type byte), or when the portion holds the type byte and it falls on lane
+    7. The split follows the piece's length `piece`, also when a faulty packet
+    carries more or fewer bytes. The model marks the bytes of every beat in keep,
+    which the engine reads only with pay_tlast.
+    """
+    piece = len(data) if piece is None else piece
+    last_start = BEAT_BYTES * ((max(piece, 1) - 1) // BEAT_BYTES)
+    reach = lane + piece - last_start
+    split = None
+    if reach > BEAT_BYTES and (ends_segment or (type_inside and reach == 2 * BEAT_BYTES - 1)):
+        split = last_start + BEAT_BYTES - lane
+    cuts = [0]
+    while True:
+        cut = cuts[-1]
+        cut = split if split is not None and cut < split < cut + BEAT_BYTES else cut + BEAT_BYTES
+        if cut >= len(data):
+            break
+        cuts.append(cut)
     beats = []
-    for i in range(0, max(len(data), 1), BEAT_BYTES):
-        chunk = data[i:i + BEAT_BYTES]
-        last = i + BEAT_BYTES >= len(data)
-        keep = keep_mask(len(chunk)) if last else 0xFF
-        beats.append(Beat(bytes(chunk).ljust(BEAT_BYTES, b"\0"), keep, last, user))
+    for n, start in enumerate(cuts):
+        end = cuts[n + 1] if n + 1 < len(cuts) else len(data)
+        chunk = data[start:end]
+        beats.append(Beat(bytes(chunk).ljust(BEAT_BYTES, b"\0"), keep_mask(len(chunk)), n == len(cuts) - 1, user))
     return beats
 
 
 def packet_bytes(beats):
     data = bytearray()
     for beat in beats:
-        if beat.last:
-            data += beat.data[:keep_count(beat.keep)]
-        else:
-            data += beat.data
+        data += beat.data[:keep_count(beat.keep)]
     return bytes(data)
 
 
@@ -225,6 +247,11 @@ class Session:
     length:   int = 0
     context:  object = None
 
+    # Record offset and length as the flow generator keeps them. They follow the
+    # session's own while it is valid and go on while it is not.
+    flow_offset: int = 0
+    flow_length: int = 0
+
 # ------------------------------------------------------------------------------
 # Engine
 # ------------------------------------------------------------------------------
@@ -278,8 +305,12 @@ class Engine:
             return []
         state = self.sessions[descriptor.session]
         if not state.valid:
-            return lay_out(descriptor.session, 0, 0, 0, descriptor, drop=True)[0]
+            return lay_out(descriptor.session, state.flow_offset, state.flow_length, 0, descriptor, drop=True)[0]
         return lay_out(descriptor.session, state.offset, state.length, state.sequence, descriptor)[0]
+
+    def packet_count(self, descriptor):
+        """The packet count the flow generator writes into the descriptor."""
+        return sum(1 for portion in self.preview(descriptor) if portion.piece)
 
     # West packets
 
@@ -311,11 +342,15 @@ class Engine:
 
         state = self.sessions[descriptor.session]
         if not state.valid:
+            # The engine cannot lay the segment out, so it drops exactly the
+            # announced number of packets. The portions returned are the flow
+            # generator's, for the case files.
             self.count("ERR_SESSION")
-            portions = lay_out(descriptor.session, 0, 0, 0, descriptor, drop=True)[0]
-            for portion in portions:
-                if portion.piece:
-                    self.take_piece(west, portion)
+            portions, state.flow_offset, state.flow_length, _, _ = lay_out(
+                descriptor.session, state.flow_offset, state.flow_length, 0, descriptor, drop=True)
+            dropped = Portion(descriptor.session, None, RECORD_MAX, 0, RECORD_MAX + RECORD_EXTRA - 1, drop=True)
+            for _ in range(descriptor.packets):
+                self.take_piece(west, dropped)
             return Result(descriptor, portions, None, verdict="session")
 
         if state.handle not in self.keys:
@@ -341,6 +376,7 @@ class Engine:
                 segment.append(context.wire_byte(offset_in_record))
 
         state.offset, state.length, state.sequence = offset, length, sequence
+        state.flow_offset, state.flow_length = offset, length
         if wraps:
             self.count("SEQ_WRAPS", wraps)
         segment = bytes(segment)

@@ -189,6 +189,8 @@ module tls_record_engine_tb;
   int          late_min        = 1 << 30;
   int          late_max        = -1;
   int          follower_checks = 0;
+  int          strict_seconds  = 0;
+  int          strict_max      = -1;
   int          fault_ciphers   = 0;
   int          fault_seconds   = 0;
   int          fault_tags      = 0;
@@ -283,7 +285,7 @@ module tls_record_engine_tb;
                  expected.cipher_src);
     end
     else if (expected.cipher_src >= 0) begin
-      if (expected.follower) begin
+      if (expected.follower && !expected.plain) begin
         follower_checks++;
         if (east_present != east_previous + 1)
           fail($sformatf("segment %0d beat %0d: second beat of one west beat came %0d cycles after the first",
@@ -291,6 +293,11 @@ module tls_record_engine_tb;
       end
       else begin
         latency = int'(east_present - stim.acc_cycle[expected.cipher_src]);
+        if (expected.follower) begin
+          strict_seconds++;
+          if (latency > strict_max)
+            strict_max = latency;
+        end
         if (verbose)
           $display("LATENCY cipher %0d segment %0d (desc %012h) beat %0d west %0d cycle %0d", latency,
                    expected.segment, stim.segment_desc[expected.segment], expected.beat, expected.cipher_src,
@@ -1171,12 +1178,67 @@ module tls_record_engine_tb;
       note("DR-5 segment ends at every offset of the type byte and the tag, other sessions between");
     endtask
 
+    // SR-1: segment ends where one west beat would complete two east beats. Every
+    // east beat with plaintext is a cipher sample, also the second of such a pair.
+    task test_sr1();
+      session_random_setup(11, 6);
+      stim.emit(make_desc(11, 1460, 2000));
+      stim.emit(make_desc(11, 1460, 2000));
+      for (int length = 8; length <= 64; length += 8) begin
+        stim.emit(make_desc(11, model.sess_length[11] + 22 - model.sess_offset[11], 30));
+        stim.emit(make_desc(11, 48, 28));
+        stim.emit(make_desc(11, 2 + length + 6, length));
+      end
+      stim.emit(make_desc(11, model.sess_length[11] + 22 - model.sess_offset[11], 30));
+      wait_idle(400000);
+      note($sformatf("SR-1 segment ends after split last beats: %0d second beats with plaintext, latency up to %0d",
+                     strict_seconds, strict_max));
+    endtask
+
     task test_edges();
       install_keys('{3, 4, 5, 6});
+      test_sr1();
       test_dr1();
       test_dr2();
       test_dr3();
       test_dr5();
+    endtask
+
+    // B's part between two parts of A's record, by variant
+    task interleave_other(input int b, input int variant, input int length);
+      int rest;
+      rest = (model.sess_offset[b] == 0) ? 0 : model.sess_length[b] + 22 - model.sess_offset[b];
+      case (variant)
+        0:
+          stim.emit(make_desc(b, rest + length + 22 + random_range(ctrl_rng, 6, length + 4), length));
+        1:
+          stim.emit(make_desc(b, rest + random_range(ctrl_rng, 6, length + 4), length));
+        default:
+          stim.emit(make_desc(b, (rest > 1) ? random_range(ctrl_rng, 1, rest - 1) : rest + random_range(ctrl_rng, 1, 5),
+                              length));
+      endcase
+    endtask
+
+    // SR-2: records of two sessions on two keys, each left open while the other
+    // starts, ends or continues its own record of another length
+    task test_sr2();
+      int a;
+      int b;
+      int length;
+      a = 25;
+      b = 26;
+      session_random_setup(a, 10);
+      session_random_setup(b, 11);
+      for (int i = 0; i < 24; i++) begin
+        length = random_range(ctrl_rng, 1500, 2500);
+        stim.emit(make_desc(a, random_range(ctrl_rng, 100, length + 4), length));
+        interleave_other(b, i % 3, random_range(ctrl_rng, 1, 1200));
+        stim.emit(make_desc(a, random_range(ctrl_rng, 1, model.sess_length[a] + 21 - model.sess_offset[a]), 99));
+        interleave_other(b, (i / 3) % 3, random_range(ctrl_rng, 1, 1200));
+        stim.emit(make_desc(a, model.sess_length[a] + 22 - model.sess_offset[a], 77));
+      end
+      wait_idle(400000);
+      note("SR-2 records of two sessions on two keys interleaved inside both records");
     endtask
 
     // DR-4: A, B, A where B does no GHASH work or one block
@@ -1186,6 +1248,7 @@ module tls_record_engine_tb;
       int variant;
       int length;
       install_keys('{10, 11});
+      test_sr2();
       session_random_setup(20, 10);
       session_random_setup(21, 10);
       session_random_setup(22, 11);
@@ -1476,9 +1539,9 @@ module tls_record_engine_tb;
 
       // Format errors around a record in progress
       stim.emit(make_desc(30, 40, 200));
-      for (int bit_index = 37; bit_index < 48; bit_index++) begin
-        desc            = make_desc(30, 50, 200);
-        desc[bit_index] = 1'b1;
+      for (int count = 0; count < 1024; count += 93) begin
+        desc        = make_desc(30, 50, 200);
+        desc[47:37] = {1'b1, 10'(count)};
         stim.emit(desc);
       end
       stim.emit(make_desc(30, 0, 200));
@@ -1488,7 +1551,7 @@ module tls_record_engine_tb;
       stim.emit(make_desc(30, 60, 200));
       stim.emit(make_desc(30, 200, 100));
       wait_idle(400000);
-      note("ERR_DESC: each reserved bit, zero lengths and record_length over 16,384 mid-record");
+      note("ERR_DESC: reserved bit with packet counts of 0 to 1,023, zero lengths and record_length over 16,384 mid-record");
       wait_apb_cycles(40);
       reg_check(REG_IRQ_STATUS, 32'h4, 32'h4);
       reg_write(REG_IRQ_ENABLE, 32'h4);
@@ -1510,6 +1573,31 @@ module tls_record_engine_tb;
       stim.emit(make_desc(31, 100, 50));
       wait_idle(400000);
       note("ERR_SESSION: never set up and closed sessions, multi-record and full-size layouts");
+
+      // SR-3: segments of invalid sessions whose records run on across them, laid
+      // out by the flow generator from its own record offset
+      stim.emit(make_desc(45, 1000, 2000));
+      stim.emit(make_desc(45, 1460, 2000));
+      stim.emit(make_desc(31, 100, 50));
+      stim.emit(make_desc(46, 2000, 1));
+      stim.emit(make_desc(46, 700, 30));
+      stim.emit(make_desc(31, 100, 50));
+      session_random_setup(37, 5);
+      stim.emit(make_desc(37, 300, 1000));
+      session_close(37);
+      stim.emit(make_desc(37, 1200, 600));
+      stim.emit(make_desc(37, 40, 8));
+      stim.emit(make_desc(31, 100, 50));
+      session_random_setup(45, 250);
+      stim.emit(make_desc(45, 500, 100));
+      stim.emit(make_desc(31, 100, 50));
+      stim.wrong_count = 1'b1;
+      for (int i = 0; i < 8; i++)
+        stim.emit(make_desc(31, random_range(ctrl_rng, 1, 300), random_range(ctrl_rng, 1, 100)));
+      stim.wrong_count = 1'b0;
+      wait_idle(400000);
+      note("SR-3 invalid sessions with records across segments, a setup and a segment at once, wrong counts on a valid session");
+      check_counters("after invalid sessions across segments");
 
       // Short, long and mislabelled pieces
       stim.err_short_pct = 100;
@@ -2021,8 +2109,8 @@ module tls_record_engine_tb;
         $display("FIGURE cipher_latency_min_cycles %0d", cipher_min);
         $display("FIGURE tag_latency_cycles %0d", tag_max);
         $display("FIGURE tag_latency_min_cycles %0d", tag_min);
-        note($sformatf("latency samples: cipher %0d, tag %0d, second beats %0d", cipher_samples,
-                       tag_samples, follower_checks));
+        note($sformatf("latency samples: cipher %0d (second beats with plaintext %0d), tag %0d, type bytes alone %0d",
+                       cipher_samples, strict_seconds, tag_samples, follower_checks));
         note($sformatf("records whose tag beat waited for a late first beat of the next record: %0d (tag latency %0d to %0d)",
                        late_records, late_records > 0 ? late_min : 0, late_records > 0 ? late_max : 0));
         note($sformatf("samples dropped from a length error to its segment end: cipher %0d, tag %0d, second beats %0d",

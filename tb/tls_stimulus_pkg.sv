@@ -26,6 +26,7 @@ package tls_stimulus_pkg;
     int        beat;
     int        cipher_src;
     bit        follower;
+    bit        plain;
     int        tag_src;
     int        tag_next;
     bit        cipher_fault;
@@ -75,7 +76,7 @@ package tls_stimulus_pkg;
 
   function automatic bit [47:0] make_desc(input int session, input int segment_length,
                                           input int record_length);
-    return {11'h0, 15'(record_length), 14'(segment_length), 8'(session)};
+    return {1'b0, 10'h0, 15'(record_length), 14'(segment_length), 8'(session)};
   endfunction
 
   // ------------------------------------------------------------------------------
@@ -107,6 +108,7 @@ package tls_stimulus_pkg;
     int         gen_same_pct;
     int         gen_large_pct;
     int         gen_segment_max;
+    bit         wrong_count;
     bit         block_errors;
     bit         block_session [256];
     bit         block_handle  [256];
@@ -135,6 +137,7 @@ package tls_stimulus_pkg;
       gen_same_pct   = 30;
       gen_large_pct   = 5;
       gen_segment_max = 16383;
+      wrong_count     = 1'b0;
       block_errors    = 1'b0;
       last_session   = -1;
       for (int s = 0; s < 256; s++) begin
@@ -177,6 +180,7 @@ package tls_stimulus_pkg;
       int             tag_beat [$];
       int             byte_ord [];
       bit             byte_tag [];
+      bit             byte_type [];
       int             status;
       int             session;
       int             count;
@@ -199,7 +203,17 @@ package tls_stimulus_pkg;
       int             length_errors;
       int             user_errors;
       int             fault_from;
+      int             lane_first;
+      int             split_at;
+      int             reach;
+      int             stop;
+      int             cut;
+      int             beat_index;
+      int             beat_start [$];
       bit             allow_errors;
+      bit             plain_in;
+      bit             ends_segment;
+      bit             type_inside;
       bit             has_tag;
       west_beat_t     beat;
       east_beat_t     expected;
@@ -207,6 +221,18 @@ package tls_stimulus_pkg;
       session       = int'(desc[7:0]);
       status        = model.plan_segment(desc, portions);
       allow_errors  = (status == SEND) && !block_errors;
+
+      // Packet count of the flow generator's layout, which the engine reads only
+      // for an invalid session
+      if (status != DROP_FORMAT) begin
+        count = 0;
+        foreach (portions[k])
+          if (portions[k].plain_count > 0)
+            count++;
+        desc[46:37] = 10'(count);
+        if (wrong_count && status == SEND)
+          desc[46:37] = desc[46:37] ^ 10'(random_range(rng, 1, 1023));
+      end
       plain         = {};
       length_errors = 0;
       user_errors   = 0;
@@ -232,21 +258,51 @@ package tls_stimulus_pkg;
         first_index = acc_cycle.size();
         if (mode != 0 && fault_from < 0)
           fault_from = first_index;
+
+        // Beats start every 8 bytes. A last beat that would reach into an east beat
+        // without tag bytes, at the segment end or with the type byte in its lane 7,
+        // is split at the east beat boundary.
+        lane_first   = (portions[k].seg_first + ((portions[k].rec_first < 5) ? 5 - portions[k].rec_first : 0)) % 8;
+        reach        = lane_first + count - 8 * ((count - 1) / 8);
+        stop         = portions[k].rec_first + portions[k].count;
+        ends_segment = (k == portions.size() - 1) && (stop <= portions[k].length + 6);
+        type_inside  = portions[k].plain_done && (stop > portions[k].length + 5);
+        split_at     = -1;
+        if (reach > 8 && (ends_segment || (type_inside && reach == 15)))
+          split_at = 8 * ((count - 1) / 8) + 8 - lane_first;
+
+        // A long packet keeps pay_tlast off the beat with the piece's last byte
+        if (mode == 2 && split_at >= 0 && count + extra < split_at + 9) begin
+          for (int i = count + extra; i < split_at + 9; i++)
+            packet.push_back(8'(random_word(rng)));
+          extra = split_at + 9 - count;
+        end
+        beat_start = {};
+        cut        = 0;
+        while (cut < sent + extra) begin
+          beat_start.push_back(cut);
+          cut = (split_at >= 0 && cut < split_at && cut + 8 > split_at) ? split_at : cut + 8;
+        end
+        beats = beat_start.size();
+
+        beat_index = 0;
         for (int i = 0; i < count; i++) begin
           plain.push_back(i < sent ? packet[i] : 8'h00);
-          ord_beat.push_back(i < sent ? first_index + i / 8 : -1);
+          if (beat_index + 1 < beats && beat_start[beat_index+1] <= i)
+            beat_index++;
+          ord_beat.push_back(i < sent ? first_index + beat_index : -1);
           ord_error.push_back(mode != 0);
         end
         if (mode != 0)
           length_errors++;
-        beats = (sent + extra + 7) / 8;
         for (int j = 0; j < beats; j++) begin
+          cut       = (j + 1 < beats) ? beat_start[j+1] : sent + extra;
           beat.data = {random_word(rng), random_word(rng)};
           for (int i = 0; i < 8; i++)
-            if (8 * j + i < sent + extra)
-              beat.data[8*i +: 8] = packet[8*j+i];
+            if (beat_start[j] + i < cut)
+              beat.data[8*i +: 8] = packet[beat_start[j]+i];
           beat.last = (j == beats - 1);
-          beat.keep = beat.last ? keep_mask(sent + extra - 8 * j) : 8'hff;
+          beat.keep = beat.last ? keep_mask(cut - beat_start[j]) : 8'hff;
           beat.user = 8'(session);
           if (allow_errors && mode == 0 && random_chance(rng, err_user_pct)) begin
             beat.user = 8'(session) ^ 8'(random_range(rng, 1, 255));
@@ -277,8 +333,9 @@ package tls_stimulus_pkg;
       end
 
       // Role of each wire byte, and the beat of each record's tag latency
-      byte_ord = new[wire_bytes.size()];
-      byte_tag = new[wire_bytes.size()];
+      byte_ord  = new[wire_bytes.size()];
+      byte_tag  = new[wire_bytes.size()];
+      byte_type = new[wire_bytes.size()];
       position = 0;
       foreach (portions[k]) begin
         length  = portions[k].length;
@@ -293,7 +350,8 @@ package tls_stimulus_pkg;
             byte_ord[position] = portions[k].plain_first + portions[k].plain_count - 1;
           else
             byte_ord[position] = -1;
-          byte_tag[position] = (offset >= length + 6);
+          byte_tag[position]  = (offset >= length + 6);
+          byte_type[position] = (offset == length + 5);
           position++;
         end
         last_offset = portions[k].rec_first + portions[k].count - 1;
@@ -329,6 +387,7 @@ package tls_stimulus_pkg;
         bytes_in      = (wire_bytes.size() - 8 * b < 8) ? wire_bytes.size() - 8 * b : 8;
         expected.data = '0;
         has_tag       = 1'b0;
+        plain_in      = 1'b0;
         last_ord      = -1;
         for (int i = 0; i < bytes_in; i++) begin
           expected.data[8*i +: 8] = wire_bytes[8*b+i];
@@ -336,6 +395,8 @@ package tls_stimulus_pkg;
             has_tag = 1'b1;
           if (byte_ord[8*b+i] >= 0)
             last_ord = byte_ord[8*b+i];
+          if (byte_ord[8*b+i] >= 0 && !byte_type[8*b+i])
+            plain_in = 1'b1;
         end
         expected.keep       = keep_mask(bytes_in);
         expected.last       = (b == beat_count - 1);
@@ -353,6 +414,7 @@ package tls_stimulus_pkg;
           expected.cipher_fault = ord_error[last_ord] || (fault_from >= 0 && ord_beat[last_ord] >= fault_from);
         end
         expected.follower = (expected.cipher_src >= 0 && expected.cipher_src == previous_src);
+        expected.plain    = plain_in;
         previous_src      = (last_ord >= 0) ? ord_beat[last_ord] : -1;
         expected.tag_src   = -1;
         expected.tag_next  = -1;
@@ -410,7 +472,7 @@ package tls_stimulus_pkg;
       bit [47:0] desc;
       desc = make_desc(session, random_range(rng, 1, 400), random_range(rng, 1, 400));
       case (random_range(rng, 0, 3))
-        0:       desc[37 + random_range(rng, 0, 10)] = 1'b1;
+        0:       desc[47:37] = {1'b1, 10'(random_word(rng))};
         1:       desc[21:8] = 14'h0;
         2:       desc[36:22] = 15'h0;
         default: desc[36:22] = 15'(random_range(rng, 16385, 32767));
