@@ -22,3 +22,10 @@ unset_case_analysis [get_ports test_mode]
 set_multicycle_path 10 -setup -start -from [get_ports scan_en]
 # The hold check of scan_en stays at the launching edge.
 set_multicycle_path 9 -hold -start -from [get_ports scan_en]
+
+# test_mode holds the domain resets off and is static for a whole test, so it
+# gets the same ten cycles. Without them the flow repaired its paths into every
+# reset (45 ps short into the APB registers), which sign-off never times.
+set_multicycle_path 10 -setup -start -from [get_ports test_mode]
+# The hold check of test_mode stays at the launching edge.
+set_multicycle_path 9 -hold -start -from [get_ports test_mode]

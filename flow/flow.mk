@@ -2,7 +2,7 @@
 # flow.mk    synthesis, floorplan and placement through ORFS
 # ------------------------------------------------------------------------------
 
-FLOW_WORK     := $(CURDIR)/build/flow
+FLOW_WORK     ?= $(CURDIR)/build/flow
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/tls_record_engine/base
 FLOW_THREADS  ?= $(if $(THREADS),$(THREADS),8)
 
