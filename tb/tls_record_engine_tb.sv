@@ -532,6 +532,7 @@ module tls_record_engine_tb;
   bit [11:0]   apb_request_addr;
   bit [31:0]   apb_request_wdata;
   bit          apb_request_mark;
+  bit          apb_request_hold;
   int          apb_requests      = 0;
   int          apb_completions   = 0;
   int          apb_mark_count    = 0;
@@ -550,12 +551,13 @@ module tls_record_engine_tb;
   int          reset_requests    = 0;
   int          reset_completions = 0;
 
-  // A transfer starts on a falling edge, and the bus goes idle unless the next one is waiting
+  // A transfer starts on a falling edge, and the bus goes idle unless the next one is waiting.
+  // A held transfer may start in an APB reset and waits for apb_pready through it.
   initial begin : apb_master
     int waits;
     forever begin
       @(negedge apb_pclk);
-      if (apb_requests == apb_completions || !apb_presetn) begin
+      if (apb_requests == apb_completions || (!apb_presetn && !apb_request_hold)) begin
         apb_psel    = 1'b0;
         apb_penable = 1'b0;
         continue;
@@ -575,14 +577,14 @@ module tls_record_engine_tb;
       @(posedge apb_pclk);
 
       // Access phase
-      if (!apb_presetn)
+      if (!apb_presetn && !apb_request_hold)
         apb_aborted = 1'b1;
       else begin
         @(negedge apb_pclk);
         apb_penable = 1'b1;
         forever begin
           @(posedge apb_pclk);
-          if (!apb_presetn) begin
+          if (!apb_presetn && !apb_request_hold) begin
             apb_aborted = 1'b1;
             break;
           end
@@ -667,19 +669,21 @@ module tls_record_engine_tb;
 
     task apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                     output bit [31:0] rdata, output bit slverr, output bit aborted,
-                    input bit mark = 1'b0);
+                    input bit mark = 1'b0, input bit hold = 1'b0);
       if (apb_requests != apb_completions)
         fatal("APB transfer posted while another is in progress");
       apb_request_write = write;
       apb_request_addr  = addr;
       apb_request_wdata = wdata;
       apb_request_mark  = mark;
+      apb_request_hold  = hold;
       apb_requests++;
       wait (apb_completions == apb_requests);
+      apb_request_hold = 1'b0;
       rdata   = apb_reply_rdata;
       slverr  = apb_reply_slverr;
       aborted = apb_aborted;
-      if (!aborted && apb_reply_waits > 0 && apb_reply_start - apb_rise_time > 150ns)
+      if (!aborted && !hold && apb_reply_waits > 0 && apb_reply_start - apb_rise_time > 150ns)
         fail($sformatf("APB access to %03h took %0d wait states", addr, apb_reply_waits));
     endtask
 
@@ -1981,6 +1985,30 @@ module tls_record_engine_tb;
       check_traffic('{QUEUED_SESSION, SWEEP_SESSION, CHECK_SESSION});
     endtask
 
+    // Reads whose setup phase meets the first to fifth APB edge of an APB reset. From
+    // the third edge on the access must wait until the reset has ended.
+    task held_accesses();
+      bit [31:0] rdata;
+      bit        slverr;
+      bit        aborted;
+      for (int setup_edge = 1; setup_edge <= 5; setup_edge++) begin
+        wait_idle(400000);
+        @(negedge apb_pclk);
+        #1ns;
+        post_reset(1'b0, 1'b1, 6ns, 0.0, 40ns);
+        repeat (setup_edge - 1) @(negedge apb_pclk);
+        #1ns;
+        apb_access(1'b0, REG_ID, 32'h0, rdata, slverr, aborted, 1'b0, 1'b1);
+        if (setup_edge >= 3 && !apb_presetn)
+          fail($sformatf("read set up at APB reset edge %0d completes in the reset", setup_edge));
+        if (aborted || slverr || rdata != 32'h544c5331)
+          fail($sformatf("read set up at APB reset edge %0d returns %08h, pslverr %0b", setup_edge, rdata, slverr));
+        wait_reset_done();
+        after_reset(1'b0, 1'b1);
+      end
+      note("reads set up at the first five edges of an APB reset, held from the third");
+    endtask
+
     // A reset that falls just before the clock edge of a transfer on a port: payload (0),
     // descriptor (1), east (2) or APB (3). The design's own assertions check that the
     // logic behind the port is not in reset at that edge.
@@ -2075,6 +2103,7 @@ module tls_record_engine_tb;
         for (int delay = 60; delay <= 3000; delay += 420)
           apb_reset_queued_command(delay);
         note("APB reset behind a queued command, BUSY until it has run");
+        held_accesses();
       end
       if (core) begin
         for (int port = 0; port < 3; port++)
