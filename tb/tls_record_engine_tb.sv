@@ -215,6 +215,9 @@ module tls_record_engine_tb;
   int          probe_old       = 0;
   bit          east_open       = 1'b0;
   bit          open_at_reset   = 1'b0;
+  bit          desc_low_third  = 1'b0;
+  bit          desc_ready_seen = 1'b0;
+  realtime     desc_rise_time  = 0.0;
 
   // ------------------------------------------------------------------------------
   // Reporting and random numbers
@@ -364,6 +367,9 @@ module tls_record_engine_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (desc_ready && !desc_ready_seen)
+      desc_rise_time = $realtime;
+    desc_ready_seen = desc_ready;
     if (cycle >= trace_from && cycle <= trace_to)
       $display("TRACE %0d desc %0b%0b %012h pay %0b%0b %016h keep %02h last %0b user %02h seg %0b%0b %016h keep %02h user %03h last %0b",
                cycle, desc_valid, desc_ready, desc_data, pay_tvalid, pay_tready, pay_tdata, pay_tkeep, pay_tlast,
@@ -379,6 +385,8 @@ module tls_record_engine_tb;
       if ($realtime - core_fall_time > 3.0 * period_ns * 1ns && (desc_ready || pay_tready || seg_tvalid))
         fail($sformatf("ready or valid high in core reset (desc_ready %0b pay_tready %0b seg_tvalid %0b)",
                        desc_ready, pay_tready, seg_tvalid));
+      if (low_count == 2)
+        desc_low_third = !desc_ready;
       low_count++;
       rise_count  = 0;
       next_desc_valid  = 1'b0;
@@ -536,6 +544,7 @@ module tls_record_engine_tb;
   int          apb_requests      = 0;
   int          apb_completions   = 0;
   int          apb_mark_count    = 0;
+  realtime     apb_mark_time     = 0.0;
   bit [31:0]   apb_reply_rdata;
   bit          apb_reply_slverr;
   int          apb_reply_waits;
@@ -570,8 +579,10 @@ module tls_record_engine_tb;
       apb_pwrite      = apb_request_write;
       apb_paddr       = apb_request_addr;
       apb_pwdata      = apb_request_wdata;
-      if (apb_request_mark)
+      if (apb_request_mark) begin
         apb_mark_count++;
+        apb_mark_time = $realtime;
+      end
       apb_aborted = 1'b0;
       waits       = 0;
       @(posedge apb_pclk);
@@ -1754,6 +1765,13 @@ module tls_record_engine_tb;
                          op, -offset / 1.0ns, status[2:0]));
       end
 
+      // With no traffic, desc_ready low at the third edge of the reset shows a command
+      // still running in the core. It must not report its end from that edge on.
+      if (core && !apb && !bg_enable && !slverr && !aborted && written < core_fall_time && desc_low_third
+          && !status[2])
+        fail($sformatf("command %0d still running at the third edge of a core reset ends with CMD_STATUS %03b, expected ERROR",
+                       op, status[2:0]));
+
       // What the command left behind. A cut install is probed without installing again.
       if (op == OP_KEY_INSTALL) begin
         if (apb || aborted || (!slverr && status[2])) begin
@@ -1780,6 +1798,59 @@ module tls_record_engine_tb;
       if (!model.sess_valid[CHECK_SESSION])
         session_random_setup(CHECK_SESSION, STABLE_HANDLE);
       check_traffic('{SWEEP_SESSION, CHECK_SESSION});
+    endtask
+
+    // Core resets whose third clk edge falls from two cycles before to two cycles after
+    // the edge at which a command ends, which desc_ready shows at the port. Each command
+    // follows another on an idle engine, so that it finds no live context and takes the
+    // same time. The first pass measures its end without a reset.
+    task command_end_resets(input bit [3:0] op, input int sessions [$]);
+      bit [31:0] status;
+      bit [31:0] rdata;
+      bit        slverr;
+      bit        aborted;
+      realtime   offset;
+      realtime   written;
+      bit        ack_window;
+      wait_idle(400000);
+      for (int point = -1; point < 5; point++) begin
+        clear_counters();
+        if (point >= 0)
+          post_reset(1'b1, 1'b0, offset + (point - 4.5) * period_ns * 1ns, 40ns, 0.0, 1'b1);
+        apb_access(1'b0, REG_ID, 32'h0, rdata, slverr, aborted, 1'b1);
+        apb_access(1'b1, REG_CMD, {8'h0, 8'(STABLE_HANDLE), 8'(CHECK_SESSION), 4'h0, op}, rdata, slverr,
+                   aborted);
+        written = $realtime;
+        if (point < 0) begin
+          wait_cmd_idle(status);
+          expect_done(status, $sformatf("command %0d before the resets at its end", op));
+          if (op == OP_CLEAR_COUNTERS)
+            for (int i = 0; i < 5; i++)
+              model.error_count[i] = 0;
+          offset = desc_rise_time - apb_mark_time - period_ns * 1ns;
+          if (desc_rise_time <= written)
+            fail($sformatf("bench: desc_ready did not show the end of command %0d", op));
+          // Only an acknowledge that an APB edge samples in the cycle after the end can
+          // show a wrong result, so whether one falls there is noted
+          ack_window = (longint'((desc_rise_time - written) / 1ps - period_ns * 1000.0) % 10000)
+                       > 10000 - longint'(period_ns * 1000.0);
+          note($sformatf("command %0d ends %0.3f ns after its CMD write, %s", op,
+                         (desc_rise_time - written) / 1.0ns - period_ns,
+                         ack_window ? "an APB edge follows within the cycle" : "no APB edge follows within the cycle"));
+          continue;
+        end
+        wait_reset_done();
+        after_reset(1'b1, 1'b0);
+        wait_cmd_idle(status);
+        if (desc_low_third && !status[2])
+          fail($sformatf("command %0d still running at the third edge of a core reset ends with CMD_STATUS %03b, expected ERROR",
+                         op, status[2:0]));
+        if (verbose)
+          $display("END op %0d point %0d: desc_ready low at the third edge %0b, CMD_STATUS %03b", op, point,
+                   desc_low_third, status[2:0]);
+        restore_sessions(sessions);
+      end
+      note($sformatf("core resets with their third edge around the end of command %0d", op));
     endtask
 
     // One record of SWEEP_SESSION on a handle, set up again, counting wrong east beats
@@ -2087,6 +2158,7 @@ module tls_record_engine_tb;
         test_dr7(sessions);
         core_ready_checks();
         restore_sessions(sessions);
+        command_end_resets(OP_CLEAR_COUNTERS, sessions);
       end
       if (apb && !core) begin
         bg_enable = 1'b1;
