@@ -75,10 +75,11 @@ slvt-share:
 # parasitics that the sign-off run extracted, else on the flow's own.
 clock-report:
 	@mkdir -p $(REPORTS)
-	@set -e; for corner in slow fast; do \
+	@set -e; for pair in slow:SS fast:FF; do \
+	    corner=$${pair%%:*}; \
 	    for mode in func shift; do \
-	        spef=$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -1); \
-	        if [ -z "$$spef" ]; then spef=$(FLOW_RESULTS)/6_final.spef; fi; \
+	        spef=$(SIGNOFF_OUT)/parasitics/$${pair##*:}.spef; \
+	        if [ ! -f "$$spef" ]; then spef=$(FLOW_RESULTS)/6_final.spef; fi; \
 	        CLOCK_DB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
 	        CLOCK_SDC=constraints/tls_record_engine.$$mode.sdc \
 	        CLOCK_REPORT=$(REPORTS)/clock_tree_$${mode}_$$corner.txt \

@@ -9,11 +9,17 @@ FLOW_THREADS  ?= $(if $(THREADS),$(THREADS),8)
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
+# Filler cells only. The platform adds decap cells, whose first-metal shapes,
+# placed after detailed routing, shorted 1,899 routed wires in run R6. The
+# platform appends to FILL_CELLS, so this too goes on the command line.
+FLOW_FILL := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(FLOW_WORK) \
            NUM_CORES=$(FLOW_THREADS) \
-           DONT_USE_CELLS='$(FLOW_DONT_USE)'
+           DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+           FILL_CELLS='$(FLOW_FILL)'
 
 SYNTH_ODB     := $(FLOW_RESULTS)/1_synth.odb
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb

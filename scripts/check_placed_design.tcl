@@ -626,20 +626,23 @@ check "routing layers" {
     if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $text -> high] || $high ne "M7"} {
         lappend wrong "MAX_ROUTING_LAYER is not M7"
     }
+    # Wire length per technology layer, by the layer's index; M8, M9 and Pad are
+    # the top three.
+    set tech   [[ord::get_db] getTech]
+    set upper  {}
+    foreach name {M8 M9 Pad} {
+        lappend upper [[$tech findLayer $name] getNumber] $name
+    }
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            foreach shape [odb::getWireShapes $wire] {
-                if {[$shape isVia]} {
-                    continue
-                }
-                set layer [[$shape getTechLayer] getName]
-                if {$layer in {M8 M9 Pad}} {
-                    lappend wrong "[$net getName] routes on $layer"
-                    break
+            set lengths [drt::route_layer_lengths $wire]
+            foreach {number name} $upper {
+                if {[lindex $lengths $number] > 0} {
+                    lappend wrong "[$net getName] routes on $name"
                 }
             }
         }

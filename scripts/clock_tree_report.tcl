@@ -124,14 +124,20 @@ puts $out "# port registers: [dict size $port_registers]"
 
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
-    set arrivals {}
+    set arrivals  {}
+    set unreached 0
     foreach pin $sinks {
         set clocks [get_property $pin clocks]
         if {[lsearch -exact [get_name $clocks] $clock_name] < 0} {
             continue
         }
-        lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise] \
-                              [get_property $pin slew_max]]
+        # A pin that no edge of the clock reaches has an infinite arrival.
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            incr unreached
+            continue
+        }
+        lappend arrivals [list [get_full_name $pin] $arrival [get_property $pin slew_max]]
     }
     if {[llength $arrivals] == 0} {
         continue
@@ -160,6 +166,7 @@ foreach clock [all_clocks] {
     puts $out ""
     puts $out "clock $clock_name"
     puts $out [format "  %-28s %8d" "clock pins" [llength $sorted]]
+    puts $out [format "  %-28s %8d" "clock pins not reached" $unreached]
     puts $out [format "  %-28s %8.1f  %s" "insertion delay min" [lindex $first 1] [lindex $first 0]]
     puts $out [format "  %-28s %8.1f" "insertion delay mean" $mean]
     puts $out [format "  %-28s %8.1f  %s" "insertion delay max" [lindex $last 1] [lindex $last 0]]
