@@ -44,6 +44,9 @@ meets the targets with a cell count nearest 50,000. The synthesized counts were 
 two cores, 65,641 with three and 72,567 with four. Two cores cannot hold the fixed tag latency
 (section 7), so ``AES_CORES`` is 3.
 
+The RTL that this specification describes is frozen at commit 569eae9. A later RTL change needs
+a reason from a report, a review or a failing test.
+
 2. Clocks, Resets and Modes
 ===========================
 

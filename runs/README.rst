@@ -40,8 +40,11 @@ cells. The runs are listed below.
 
 The stage reached and the figures that the runs give for sign-off are listed below. WNS and TNS
 are the functional setup figures at the slow corner with ideal clocks. Hold needs the clock
-tree, and overflow and DRC need routing, so no run of this stage gives them; "n/a" marks such a
-figure. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
+tree, and overflow and DRC need routing, so no placement run gives them; "n/a" marks such a
+figure. The R7 row gives the sign-off figures of the routed design with propagated clocks and
+extracted parasitics, its worst hold slack over all corners, the router and DRC markers that
+sign-off judges, and the cell area with hold and tree buffers. ``signoff.csv`` is written by the
+sign-off command (``--record``) and holds R7's main figures. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
 of 35,561 um².
 
 .. table::
@@ -57,13 +60,48 @@ of 35,561 um².
    P6    placement        +51.9 ps   0         n/a    n/a                       n/a    not kept
    P7    placement        +48.4 ps   0         n/a    n/a                       n/a    9,458
    P8    placement        +39.3 ps   0         n/a    n/a                       n/a    9,460
+   R7    GDS (sign-off)   -12.7 ps   -90 ps    -7 ps  0                         0      10,476
    ===== ================ ========== ========= ====== ========================= ====== ===========
 
 P4 reproduced P3 bit for bit, with equal database checksums from the floorplan on. Global
 routing of P4, tried once outside the flow, ended with no overflow on M1 to M7 (19.6% of the
 resources used), so the channel mouths between the SRAMs got no placement blockages.
 
-2. Run P8
+2. Runs to GDS
+==============
+
+The runs below took the complete flow from synthesis, or from the clock tree of an earlier run,
+towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recorded in
+``clock_tree_trials.rst``. The runs are listed below.
+
+.. table::
+
+   ===== ============================ ================================================ ===============================
+   Run   Stages                       Change and result                                Record
+   ===== ============================ ================================================ ===============================
+   R4    synthesis to placement       RTL with synchronous reset assertion; the        this table
+                                      placed-design check failed on 2 unconstrained
+                                      endpoints (the D inputs of the reset
+                                      synchronizers' first flops), so the run stopped
+   R5    synthesis to global routing  reset inputs with an arrival for their 1 ns      ``routed_r6.rst``
+                                      bound; placement check passed, but the flow
+                                      timed ``test_mode`` into every reset and its
+                                      repair stalled at -62.7 ps; stopped
+   R5b   global to detailed routing   R5's clock tree routed with no repair at global  ``routed_r6.rst``
+                                      routing; 22,949 violations after the first
+                                      router pass; stopped for memory (25 GB) when
+                                      R6 reached detailed routing beside it
+   R6    synthesis to GDS             ``test_mode`` multicycle in the flow SDC; RTL    ``routed_r6.rst``
+                                      frozen at 569eae9; routed with 0 violations, but
+                                      decap fillers placed after routing shorted
+                                      wires
+   R7    filler, final report, GDS    fillers without decap cells on R6's routed       ``routed_r6.rst``
+                                      database; whole sign-off run: open only in
+                                      slack (setup -12.7 ps, hold -7.3 ps),
+                                      electrical and clocks
+   ===== ============================ ================================================ ===============================
+
+3. Run P8
 =========
 
 P8 is the last run and the state of ``build/flow``, on the RTL of commit d5f0b93. Its check

@@ -9,33 +9,38 @@ the south edge. The design holds three AES cores, a 32-bit digit-serial GHASH un
 builder, the context controller with five 256x128 context banks and the key table with two
 256x128 key banks.
 
-![Placement of run P8 coloured by unit](runs/images/placed_p8.png)
+![Routed layout of run R6](runs/images/routed_r6.png)
 
-Placement of run P8: SRAMs (grey boxes) in the north row, AES cores red, GHASH unit blue,
-record builder green, context controller orange, APB registers purple. Cells that flat synthesis
-left without a unit name are light grey.
+Routed layout of run R7 (the routing of run R6 with its final filler step): SRAMs (grey boxes) in
+the north row, and the flops of each unit in its colour: AES cores red, GHASH unit blue, record
+builder green, context controller orange, APB registers purple. Gates, buffers and fillers,
+which flat synthesis and the flow name without a unit, are not drawn.
 
 ## Targets and results
 
-The figures below come from flow run P8 in `runs/README.rst` (RTL of commit `d5f0b93`, flow of
-commit `77e7f0b`) and from the sign-off run `--only lock,design,bench,mutants` on commit
-`7a3467e` (testbench figures). Timing is at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 30 ps setup uncertainty, scan flops and clock
-gates, after detailed placement with ideal clocks.
+The figures below come from the whole sign-off run on run R7 (RTL frozen at commit `569eae9`,
+flow and constraints of the commit that adds `runs/routed_r6.rst`), and from the project's own
+checks on R7's final netlist and database (`runs/routed_r6.rst`). Timing is at SS (0.63 V,
+100 C) and FF with 5% OCV, 10% on the SRAMs, 30 ps setup and 8 ps hold uncertainty, propagated
+clocks and extracted parasitics. The engine is not signed off: the whole run leaves three
+checks open.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz | worst setup slack +39.3 ps (func), TNS 0 | run P8 |
+| Core clock | 1.0 GHz, setup met at SS | worst setup slack -12.7 ps at SS in func (20 of 22,660 endpoints, GHASH digit loop); met at TT and FF and in shift | sign-off, R7 (open) |
+| Hold at SS and FF | no violation | -7.3 ps at SS (2 endpoints, scan input to the first SI of chain 1), -6.7 ps at FF (15 SRAM write-data endpoints) | sign-off, R7 (open) |
+| Slew and clock slew | Liberty 320 ps; clock pins 60 ps at TT | 32 pins over 320 ps at SS (worst 447 ps); clock pins 85.3 ps at 5 of 10,850 | sign-off, R7 (open) |
 | Block interval within a record | 4.0 cycles | 4.000 cycles | bench run `workload` |
 | Cipher latency, fixed | at most 7 cycles | 5 (minimum 5) in every run without east back-pressure | bench |
 | Tag latency, fixed | at most 15 cycles | 15 (minimum 15) in every run without east back-pressure | bench |
-| SLVT share | at most 28% of cells | 8.4% synthesized, 3.4% placed (2,139 cells) | run P8 |
-| Starting utilization | 52% | 51.6% ((8,510 + 9,831 um2) / 35,561 um2) | run P8 |
-| Outline | 1.5:1, long side west-east | core 231.07 x 153.90 um (1.501) | run P8 |
-| Size | about 50,000 cells, 7 SRAMs | 63,414 placed cells without taps, 7 SRAMs | run P8 |
-| Static IR drop | at most 3% per rail | not measured yet | open |
-| Hold at SS and FF | no violation | not measured yet (no clock tree) | open |
-| Sign-off | SIGNOFF PASS | not run whole yet | open |
+| Static IR drop | at most 3% per rail | 1.76% (12.3 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off, R7 |
+| SLVT share | at most 28% of cells | 4.34% of 71,061 cells | `make slvt-share`, R7 |
+| Starting utilization | 52% | 52.2% ((8,814 + 9,831 um2) / 35,723 um2) | `make check-final`, R7 |
+| Outline | 1.5:1, long side west-east | core 231.7 x 154.2 um (1.503) | `make check-final`, R7 |
+| Size | about 50,000 cells, 7 SRAMs | 61,536 logic cells synthesized without buffers, 71,061 placed with tree and hold buffers, 7 SRAMs | sign-off, R7 |
+| Routing, DRC, LVS, antennas | clean | router 0, DRC 0 outside stock-block classes, LVS trace clean; the kit has no antenna rules | sign-off, R7 |
+| Power (workload) | reported | 74.9 mW (SRAMs 47.7 mW) | sign-off, R7 |
+| Sign-off | SIGNOFF PASS | @VERDICT@ | sign-off, R7 |
 
 `AES_CORES` is 3. Synthesis gave 59,101 cells with two cores, 65,641 with three and 72,567 with
 four. Two cores miss the block rate and cannot hold the fixed tag latency on runs of one-beat
@@ -43,40 +48,67 @@ records (review finding SP-7), so three cores, the nearest count that meets the 
 used. The design is about 27% larger than the planned 50,000 cells, mostly in the record builder
 and the context controller (`runs/synthesis_first.rst`).
 
+There is one level, so flat timing across a hierarchy does not apply: the block's own timing
+in both modes at both corners is its whole timing.
+
+## RTL freeze
+
+The RTL is frozen at commit `569eae9`. Later RTL changes need a reason from a report, a review or
+a failing test.
+
 ## Closed and open
 
 Closed: specification (`doc/specification.rst`), interface behaviour (`doc/interface.rst`),
-review table (`doc/design_review.rst`), reference model with known-answer vectors and the
-Murphi model of the context pipeline (`doc/model.rst`), the complete RTL, unit tests, the system
-testbench with twelve runs and mutants, constraints for both modes, and the flow through
-placement with scan, floorplan, pins and power grid. The placed design meets the stage's timing
-target with margin.
+review table (`doc/design_review.rst`, with the second review's cases SR-1 to SR-6),
+reference model and the Murphi model of the context pipeline (`doc/model.rst`), the complete RTL
+(frozen), unit tests, the system testbench with twelve runs, constraints for both modes, and
+the flow from synthesis to GDS with the project's own floorplan, pins, power grid, scan
+insertion and stitching, clock tree steps (branch balance, SRAM clocks on the register tree,
+chains reordered by clock leaf) and hand-off views (`make views`). On R7 the sign-off command
+passes lock, design, bench, coverage (99.3% of lines, 99.1% of branches), mutants (27 of 30 and
+18 of 20 caught), gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals
+and record. The scan shift simulation, the four-state reset simulation, the SLVT share and the
+floorplan check pass on R7 and were each seen to fail on a bad input. Coverage runs in CI.
 
-Sign-off checks run so far, on commit `7a3467e`: lock, design, bench (twelve runs, 16 of 16
-items), mutants (27 of 30 and 18 of 20 caught) and coverage (99.3% of lines and 98.9% of branches,
-3 of 3 items) pass; the early run on the placed database passes lock, placement, constrained,
-exceptions and sdc.
+Open, each in `signoff/pending` with its figure:
+- slack: the GHASH digit loop misses setup by 12.7 ps at SS. Synthesis mapped the loop's XOR
+  reductions as chains of six XNOR gates behind buffer trees of fanout 22 to 32
+  (`runs/r7_worst_paths.txt`). Hold misses of up to 7.3 ps remain on 17 endpoints. No repair has
+  run on the routed database yet.
+- electrical: 32 pins over the slew limit after routing, mostly long SI and data nets.
+- clocks: one long leaf net that the tree builder buffered gives 5 clock pins 85 ps of slew at
+  TT.
 
-Open: clock tree, routing, GDS and a whole sign-off run, with every check that needs the routed
-database (listed in `signoff/pending`); static IR drop; hold; the scan-shift simulation and the
-four-state reset simulation. One clock-tree trial on P8, outside the committed flow, reached
-+1.4 ps of setup but left hold at -128 ps on 2,247 endpoints (mostly scan inputs) after 6,679
-hold buffers, with 275 ps of skew between gated branches, so the tree needs its own settings and
-the chains an order by clock branch. Five mutants survive (three in the record builder that no port
-trace shows, one in the core side of the command crossing, and one that changes only the number
-of wait states after both resets, which the specification leaves open). The engine is not
-signed off.
+Known weaknesses: five mutants survive (5 and 29 in the record builder, which change nothing seen
+at the ports in any run, 30, also in the builder, whose condition no run reached, and 98 and 108 in the command crossing's core side, which only
+change timing that the specification leaves free; `tb/README.rst`). A session set up on a key
+handle that was never installed is accepted. `packet_count` is not checked against the layout
+for a valid session. The flow generator must split a piece's last beat where it would complete
+two plaintext east beats, and a type byte alone on lane 0 after a segment's last beat is timed
+from the beat before it (specification section 7). The clock report cannot see the registers
+behind clock gates in shift mode, where OpenSTA passes no edge through a gate held open. The
+flow's own final report reads a 27% grid drop with its vectorless power estimate, against
+sign-off's 1.76%, and the difference was not traced.
 
 ## Use
 
-    make test        # unit tests, reference-model vectors, sign-off design, bench and mutants
-    make ci          # test, then the flow through placement, its checks and the early sign-off
-    make place       # synthesis, floorplan and placement into build/flow
-    make model       # the Murphi model (needs the Debian package rumur), outside CI
+    make test          # unit tests, reference-model vectors, sign-off design, bench, coverage, mutants
+    make ci            # test, then the flow through placement, its checks and the early sign-off
+    make final         # synthesis to GDS into build/flow (FLOW_WORK sets another folder)
+    make signoff       # make final, the whole sign-off run, then the project's own checks
+    make views         # GDS, LEF, Liberty at both corners, netlist, SPEF and SDC into build/views
+    make model         # the Murphi model (needs the Debian package rumur), outside CI
+
+The project's own checks of the final design are `make scan-shift` (every chain shifted end to
+end in Icarus), `make xcheck` (four-state reset simulation in Icarus), `make slvt-share`,
+`make check-final` (utilization, outline, macros, pins, chains and layers) and `make
+clock-report` (insertion delay, skew and clock slew per mode and corner). `make signoff` runs
+them all after the sign-off command and fails if any fails.
 
 The test command of continuous integration is `make ci` (`.ci/run`).
 
 Tools the project needs, used where they are installed: `signoff` (the sign-off command; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), the ASAP7
-platform of the flow, Verilator 5, KLayout (pictures) and Python 3. `build/` is written by every
-target; it may be a link to a scratch disk.
+platform of the flow, Verilator 5, Icarus Verilog 13, KLayout (pictures) and Python 3. `build/`
+is written by every target; it may be a link to a scratch disk.
