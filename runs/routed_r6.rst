@@ -92,10 +92,13 @@ whose enable is held at 1, so that report covers only the 1,198 ungated clock pi
 The whole sign-off run on R7 (``signoff run signoff/tls_record_engine.toml --record`` on the files
 of the commit that adds this record, 14 minutes with 12 jobs) gave the verdicts below. Every check that is
 not listed passed (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
-sdc, constrained, exceptions, goals). That run still carried the pending rows of the stage
-before, which now have nothing under them, so it printed SIGNOFF FAIL on those rows. The rows
-were then rewritten to the three open checks.
+crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc,
+constrained, exceptions, goals). That run still carried the pending rows of the stage before,
+which now have nothing under them, so it printed SIGNOFF FAIL on those rows. With the rows
+rewritten to the three open checks, a second whole run on the same database (12 minutes)
+printed ``SIGNOFF OPEN tls_record_engine (not signed off): 26 passed; open: slack, clocks,
+electrical; not applicable: frozen, antenna, rebuilt, levels, faults``, with record passing
+against ``signoff.csv``.
 
 .. table::
 

@@ -38,9 +38,9 @@ checks open.
 | Starting utilization | 52% | 52.2% ((8,814 + 9,831 um2) / 35,723 um2) | `make check-final`, R7 |
 | Outline | 1.5:1, long side west-east | core 231.7 x 154.2 um (1.503) | `make check-final`, R7 |
 | Size | about 50,000 cells, 7 SRAMs | 61,536 logic cells synthesized without buffers, 71,061 placed with tree and hold buffers, 7 SRAMs | sign-off, R7 |
-| Routing, DRC, LVS, antennas | clean | router 0, DRC 0 outside stock-block classes, LVS trace clean; the kit has no antenna rules | sign-off, R7 |
+| Routing, DRC, LVS, antennas | clean | router 0, DRC 0 outside stock-block classes, LVS trace clean; antenna not applicable (no rules in the kit) | sign-off, R7 |
 | Power (workload) | reported | 74.9 mW (SRAMs 47.7 mW) | sign-off, R7 |
-| Sign-off | SIGNOFF PASS | @VERDICT@ | sign-off, R7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slack, clocks and electrical open, antenna, frozen, rebuilt, levels and faults not applicable | sign-off, R7 |
 
 `AES_CORES` is 3. Synthesis gave 59,101 cells with two cores, 65,641 with three and 72,567 with
 four. Two cores miss the block rate and cannot hold the fixed tag latency on runs of one-beat
@@ -67,8 +67,9 @@ insertion and stitching, clock tree steps (branch balance, SRAM clocks on the re
 chains reordered by clock leaf) and hand-off views (`make views`). On R7 the sign-off command
 passes lock, design, bench, coverage (99.3% of lines, 99.1% of branches), mutants (27 of 30 and
 18 of 20 caught), gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals
-and record. The scan shift simulation, the four-state reset simulation, the SLVT share and the
+routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals and record
+(26 checks), and prints SIGNOFF OPEN. Antenna is not applicable, since the kit has no antenna
+rules. The scan shift simulation, the four-state reset simulation, the SLVT share and the
 floorplan check pass on R7 and were each seen to fail on a bad input. Coverage runs in CI.
 
 Open, each in `signoff/pending` with its figure:
