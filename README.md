@@ -37,7 +37,7 @@ checks open.
 | SLVT share | at most 28% of cells | 4.34% of 71,061 cells | `make slvt-share`, R7 |
 | Starting utilization | 52% | 52.2% ((8,814 + 9,831 um2) / 35,723 um2) | `make check-final`, R7 |
 | Outline | 1.5:1, long side west-east | core 231.7 x 154.2 um (1.503) | `make check-final`, R7 |
-| Size | about 50,000 cells, 7 SRAMs | 61,536 logic cells synthesized without buffers, 71,061 placed with tree and hold buffers, 7 SRAMs | sign-off, R7 |
+| Size | about 50,000 cells, 7 SRAMs | 61,536 logic cells synthesized (65,669 with buffers and ties), 71,061 placed with tree and hold buffers, 7 SRAMs | sign-off, R7 |
 | Routing, DRC, LVS, antennas | clean | router 0, DRC 0 outside stock-block classes, LVS trace clean; antenna not applicable (no rules in the kit) | sign-off, R7 |
 | Power (workload) | reported | 74.9 mW (SRAMs 47.7 mW) | sign-off, R7 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slack, clocks and electrical open, antenna, frozen, rebuilt, levels and faults not applicable | sign-off, R7 |
@@ -80,6 +80,11 @@ Open, each in `signoff/pending` with its figure:
 - electrical: 32 pins over the slew limit after routing, mostly long SI and data nets.
 - clocks: one long leaf net that the tree builder buffered gives 5 clock pins 85 ps of slew at
   TT.
+
+Also open: `make signoff` has not yet run from a clean checkout. R6 was built by `make final` in a
+work folder of its own, and R7 redid its filler step, final report and GDS by hand after the
+filler change that `flow/flow.mk` now holds; a clean run takes about three hours. `make views`
+was written but not run.
 
 Known weaknesses: five mutants survive (5 and 29 in the record builder, which change nothing seen
 at the ports in any run, 30, also in the builder, whose condition no run reached, and 98 and 108 in the command crossing's core side, which only
