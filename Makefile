@@ -94,9 +94,12 @@ check-final:
 
 # From a clean checkout to GDS, then every check. Each step runs even when an
 # earlier one fails, and the target fails at the end if any did.
+# SIGNOFF_FLAGS=--record writes the run's row into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for step in scan-shift xcheck slvt-share check-final clock-report; do \
 	    echo "== $$step"; \
 	    $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \

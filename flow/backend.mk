@@ -21,6 +21,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # ------------------------------------------------------------------------------
+# Route ECO
+# ------------------------------------------------------------------------------
+
+# Sourced by the fill step on the detailed-routed design, before the fillers:
+# repair on extracted wires, place only new and resized cells, route again
+# only the nets around them (flow/route_eco.tcl).
+# Its margins are in that file, so that a change to them reruns only the ECO.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 

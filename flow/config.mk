@@ -75,6 +75,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS_FILE      = $(RESULTS_DIR)/scan_chains.txt
 
 # ------------------------------------------------------------------------------
+# Repair margins
+# ------------------------------------------------------------------------------
+
+# Run R7 met setup at global route with nothing to spare and missed it by
+# 12.7 ps after extraction (GHASH digit loop); its worst slews grew by up to
+# 7% from global route to extraction. Both are repaired with a margin at every
+# stage, and the route ECO repairs what is left on the extracted wires.
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN        = 10
+export CAP_MARGIN         = 10
+
+# ------------------------------------------------------------------------------
 # Clock tree, routing and reports
 # ------------------------------------------------------------------------------
 

@@ -25,6 +25,7 @@ SYNTH_ODB     := $(FLOW_RESULTS)/1_synth.odb
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB    := $(FLOW_RESULTS)/3_place.odb
 CTS_ODB       := $(FLOW_RESULTS)/4_cts.odb
+DROUTED_ODB   := $(FLOW_RESULTS)/5_2_route.odb
 ROUTED_ODB    := $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
@@ -32,7 +33,7 @@ FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 FLOW_RTL      := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC      := constraints/tls_record_engine.flow.sdc constraints/tls_record_engine.func.sdc
 
-.PHONY: synth floorplan place cts route final views synth-count
+.PHONY: synth floorplan place cts route eco final views synth-count
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -67,6 +68,9 @@ $(STAMPS)/cts.md5: flow/backend.mk flow/pre_cts.tcl flow/clock_balance.tcl flow/
 $(STAMPS)/route.md5: flow/backend.mk FORCE
 	$(content_stamp)
 
+$(STAMPS)/eco.md5: flow/route_eco.tcl FORCE
+	$(content_stamp)
+
 $(STAMPS)/final.md5: flow/backend.mk flow/upper_layers.tcl FORCE
 	$(content_stamp)
 
@@ -94,11 +98,22 @@ $(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.md5
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 
-route: $(ROUTED_ODB)
+# Global and detailed routing. The fill step, whose PRE_FILLCELL_TCL hook is
+# the route ECO, is a stage of its own, so that a change to the ECO reruns only
+# the ECO, not the detailed router's hour and a half.
+route: $(DROUTED_ODB)
 
-$(ROUTED_ODB): $(CTS_ODB) $(STAMPS)/route.md5
+$(DROUTED_ODB): $(CTS_ODB) $(STAMPS)/route.md5
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_2_route
+
+eco: $(ROUTED_ODB)
+
+$(ROUTED_ODB): $(DROUTED_ODB) $(STAMPS)/eco.md5
+	rm -f $(FLOW_RESULTS)/5_3_fillcell.odb $(ROUTED_ODB) $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS) do-5_3_fillcell
+	$(ORFS) do-5_route do-5_route.sdc
 
 final: $(FINAL_GDS)
 

@@ -17,6 +17,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TLS_SDC_FILE)
 estimate_parasitics -placement
 
+# The chain order changed every SI net after placement's repair; in run R7
+# the worst slew at sign-off (447 ps against 320) was on one of them.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
