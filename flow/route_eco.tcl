@@ -5,7 +5,10 @@
 # Sourced by the fill step (PRE_FILLCELL_TCL) on the detailed-routed design,
 # before the fillers go in. Placement and global-route estimates left setup,
 # hold and slew misses that only the extracted wires show (run R7: setup
-# -12.7 ps, hold -7.3 ps, 32 slew pins at the slow corner). This step
+# -12.7 ps, hold -7.3 ps, 32 slew pins at the slow corner). With
+# route_changes at 0 (below) the step extracts the routed wires, reads them for
+# both corners and repairs setup by threshold-voltage swaps alone, which need
+# no new wires. With route_changes at 1 it
 #   1. extracts the routed wires and reads them for both corners,
 #   2. repairs slew and capacitance, then setup, then hold,
 #   3. places only the new, resized and moved cells (all others LOCKED),
@@ -23,6 +26,19 @@ namespace eval tls_eco {
     # Nets of cells whose outline is this close to a changed cell are routed
     # again as well (um).
     variable neighbour_gap 0.3
+    # A clock leaf net whose farthest sink lies further than this from its
+    # driver gets a buffer halfway to its far sinks (um). In run R7 the one
+    # leaf at 147 um broke the 60 ps clock slew limit at TT; the next longest,
+    # 105 um, met it.
+    variable clock_reach  120
+    variable clock_buffer BUFx12_ASAP7_75t_L
+    # 0: threshold-voltage swaps only, which keep every cell's outline and
+    # pins, so no wire changes. 1: the whole repair with new cells and
+    # routing again. The incremental detailed route of the second kind saw
+    # 941,252 violations a third of the way through its first pass on run
+    # R7's database (77 new cells, 523 nets to route), so it is off.
+    variable route_changes 0
+    variable max_vt_passes 8
 }
 
 set tls_eco::block  [ord::get_db_block]
@@ -96,18 +112,154 @@ proc tls_eco::snapshot {} {
     return [list $cells $nets]
 }
 
+# Clock leaf nets that reach too far: the sinks beyond two thirds of the reach
+# move to a new buffer halfway between the driver and their centre. The
+# resizer names it eco_clkbuf_<number> and its output net eco_clknet_<number>.
+proc tls_eco::split_far_clock_leaves {} {
+    variable block
+    variable clock_reach
+    variable clock_buffer
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {$clock_reach * $dbu}]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} { continue }
+        set driver ""
+        set sinks  {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || [llength $sinks] < 2} { continue }
+        lassign [$driver getAvgXY] ok dx dy
+        set far {}
+        set farthest 0
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] ok x y
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > 2.0 * $reach / 3.0} {
+                lappend far $iterm
+            }
+        }
+        if {$farthest <= $reach || [llength $far] == 0 || [llength $far] == [llength $sinks]} {
+            continue
+        }
+        set cx 0.0
+        set cy 0.0
+        set pins {}
+        foreach iterm $far {
+            lassign [$iterm getAvgXY] ok x y
+            set cx [expr {$cx + $x}]
+            set cy [expr {$cy + $y}]
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set cx [expr {$cx / [llength $far]}]
+        set cy [expr {$cy / [llength $far]}]
+        set bx [expr {($dx + $cx) / 2.0 / $dbu}]
+        set by [expr {($dy + $cy) / 2.0 / $dbu}]
+        incr count
+        insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] \
+            -load_pins $pins -location [list $bx $by] \
+            -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
+        note [format "clock leaf %s: farthest sink %.1f um from its driver; %d of %d sinks moved to a new %s at (%.1f, %.1f)" \
+                  [$net getName] [expr {$farthest / $dbu}] [llength $far] [llength $sinks] $clock_buffer $bx $by]
+    }
+    note "clock leaves split: $count"
+}
+
 # ------------------------------------------------------------------------------
 # 1. Extracted wires
 # ------------------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
-# The resizer estimates the nets that it makes from placement; every other
-# net keeps its extracted wires.
-estimate_parasitics -placement
 tls_eco::extract before
 tls_eco::slacks before
 
 lassign [tls_eco::snapshot] tls_eco::cells_before tls_eco::nets_before
+
+# ------------------------------------------------------------------------------
+# 2a. Repair without wire changes
+# ------------------------------------------------------------------------------
+
+# Every changed cell must keep its outline and differ from its old master only
+# in the threshold-voltage flavour.
+proc tls_eco::check_footprints {cells_before} {
+    variable block
+    set swaps 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            utl::error FLW 982 "The route ECO made a new cell, $name, with wire changes off."
+        }
+        set old [lindex [dict get $cells_before $name] 0]
+        set master [$inst getMaster]
+        if {$old eq [$master getName]} { continue }
+        set old_master [[ord::get_db] findMaster $old]
+        regsub {_ASAP7_75t_[A-Z]+$} $old "" old_base
+        regsub {_ASAP7_75t_[A-Z]+$} [$master getName] "" new_base
+        if {$old_base ne $new_base || [$old_master getWidth] != [$master getWidth] \
+                || [$old_master getHeight] != [$master getHeight]} {
+            utl::error FLW 983 "The route ECO changed $name from $old to [$master getName], not a flavour swap."
+        }
+        incr swaps
+    }
+    note "ECO threshold-voltage swaps: $swaps"
+}
+
+# Setup repair by threshold-voltage swaps alone: every LVT cell on the data
+# path of each endpoint below the margin at the slow corner becomes its SLVT
+# twin, pass after pass. The resizer's own swap move stopped the session
+# (a segmentation fault in the global router's callback) on this database.
+proc tls_eco::vt_upgrade {corner} {
+    variable setup_margin
+    variable max_vt_passes
+    set db      [ord::get_db]
+    set block   [ord::get_db_block]
+    set swapped 0
+    for {set pass 1} {$pass <= $max_vt_passes} {incr pass} {
+        set ends [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack]
+        set candidates [dict create]
+        foreach end $ends {
+            foreach pin [[$end path] pins] {
+                if {![$pin is_driver]} { continue }
+                set inst [$pin instance]
+                set ref  [get_property $inst ref_name]
+                # The launching register ends the data path.
+                if {$ref eq "" || [regexp {^(SDF|DFF|ICG|fakeram)} $ref]} { break }
+                if {![regexp {^(.+)_ASAP7_75t_L$} $ref -> base]} { continue }
+                dict set candidates [get_full_name $inst] ${base}_ASAP7_75t_SL
+            }
+        }
+        set count 0
+        dict for {name twin} $candidates {
+            set master [$db findMaster $twin]
+            if {$master eq "NULL"} { continue }
+            [$block findInst $name] swapMaster $master
+            incr count
+        }
+        note [format "VT pass %d: %d endpoints below %.1f ps at %s, %d cells swapped" \
+                  $pass [llength $ends] $setup_margin $corner $count]
+        incr swapped $count
+        if {$count == 0} { break }
+    }
+    return $swapped
+}
+
+if {!$tls_eco::route_changes} {
+    tls_eco::vt_upgrade slow
+    tls_eco::check_footprints $tls_eco::cells_before
+    tls_eco::slacks after
+    return
+}
+
+# The resizer estimates the nets that it makes from placement; every other
+# net keeps its extracted wires.
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # 2. Repair
@@ -116,6 +268,7 @@ lassign [tls_eco::snapshot] tls_eco::cells_before tls_eco::nets_before
 # No incremental global routing here: the global router skips every net that
 # has wires, so it holds no routes for them in this session, and the resizer's
 # incremental updates stopped with GRT-0703. The nets are routed in step 5.
+tls_eco::split_far_clock_leaves
 repair_design -slew_margin $tls_eco::slew_margin -cap_margin $tls_eco::cap_margin -verbose
 repair_timing -setup -setup_margin $tls_eco::setup_margin -verbose
 repair_timing -hold -hold_margin $tls_eco::hold_margin -verbose
