@@ -57,7 +57,7 @@ CHAINS   ?= $(FLOW_RESULTS)/scan_chains.txt
 REPORTS  := build/reports
 SIGNOFF_OUT := build/signoff/tls_record_engine
 
-.PHONY: scan-shift xcheck xcheck-rtl slvt-share clock-report check-final signoff
+.PHONY: scan-shift xcheck xcheck-rtl slvt-share clock-report check-final signoff eco-footprint-test
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan
@@ -87,6 +87,15 @@ clock-report:
 	        tail -1 $(REPORTS)/clock_tree_$${mode}_$$corner.log; \
 	    done; \
 	done
+
+# The route ECO's footprint check, on a flavour swap (must pass) and on an
+# outline change (must fail), on the detailed-routed database.
+ECO_TEST_DB ?= $(DROUTED_ODB)
+
+eco-footprint-test:
+	@mkdir -p build/eco_test
+	cd build/eco_test && ECO_TEST_DB=$(abspath $(ECO_TEST_DB)) \
+	    openroad -exit -no_init $(CURDIR)/tests/eco/check_footprints_test.tcl
 
 # Utilization, outline, macros, pins and chains of the final database
 check-final:
