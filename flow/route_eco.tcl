@@ -34,10 +34,8 @@ namespace eval tls_eco {
     variable clock_buffer BUFx12_ASAP7_75t_L
     # 0: threshold-voltage swaps only, which keep every cell's outline and
     # pins, so no wire changes. 1: the whole repair with new cells and
-    # routing again. The incremental detailed route of the second kind saw
-    # 941,252 violations a third of the way through its first pass on run
-    # R7's database (77 new cells, 523 nets to route), so it is off.
-    variable route_changes 0
+    # routing again, with pin access computed ahead of the detailed route.
+    variable route_changes 1
     variable max_vt_passes 8
 }
 
@@ -53,6 +51,12 @@ proc tls_eco::note {text} {
     puts $file $text
     close $file
     utl::info FLW 980 $text
+}
+
+# A master's name without its threshold-voltage flavour
+proc tls_eco::base_name {master} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master "" base
+    return $base
 }
 
 proc tls_eco::signal_net {net} {
@@ -258,8 +262,12 @@ if {!$tls_eco::route_changes} {
 }
 
 # The resizer estimates the nets that it makes from placement; every other
-# net keeps its extracted wires.
+# net keeps its extracted wires, read again after the estimate.
 estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_route_eco_before.spef
+}
+tls_eco::vt_upgrade slow
 
 # ------------------------------------------------------------------------------
 # 2. Repair
@@ -285,7 +293,8 @@ foreach inst [$tls_eco::block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} { continue }
     if {![dict exists $tls_eco::cells_before $name]} { continue }
-    if {[lindex [dict get $tls_eco::cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    set old [lindex [dict get $tls_eco::cells_before $name] 0]
+    if {[tls_eco::base_name $old] ne [tls_eco::base_name [[$inst getMaster] getName]]} {
         continue
     }
     $inst setPlacementStatus LOCKED
@@ -314,10 +323,10 @@ dict for {name sig} $tls_eco::cells_after {
         continue
     }
     set old [dict get $tls_eco::cells_before $name]
-    if {[lindex $old 0] ne [lindex $sig 0]} {
+    if {[tls_eco::base_name [lindex $old 0]] ne [tls_eco::base_name [lindex $sig 0]]} {
         incr tls_eco::resized
         lappend tls_eco::changed $name
-    } elseif {$old ne $sig} {
+    } elseif {[lrange $old 1 end] ne [lrange $sig 1 end]} {
         incr tls_eco::moved
         lappend tls_eco::changed $name
     }
@@ -396,9 +405,14 @@ tls_eco::note "ECO wires destroyed: $tls_eco::destroyed"
 # The global router routes only the nets without wires, that is the ones
 # destroyed above, and writes their guides for the detailed router.
 global_route -congestion_iterations 30 -verbose
+
+# Access points are computed once here and kept by the router: computed by
+# the router itself beside the old wires, an untouched pin had none and the
+# route stopped with DRT-1231.
+pin_access
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt \
                -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-               -verbose 1
+               -no_pin_access -verbose 1
 if {![design_is_routed]} {
     utl::error FLW 981 "The route ECO left unrouted nets."
 }
