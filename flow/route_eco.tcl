@@ -262,8 +262,11 @@ if {!$tls_eco::route_changes} {
 }
 
 # The resizer estimates the nets that it makes from placement; every other
-# net keeps its extracted wires, read again after the estimate.
+# net keeps its extracted wires, read again after the estimate. The clock
+# leaves are split in between: once the wires are read again, insert_buffer
+# stops with EST-0104 (inconsistent parasitics state).
 estimate_parasitics -placement
+tls_eco::split_far_clock_leaves
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_3_route_eco_before.spef
 }
@@ -276,7 +279,6 @@ tls_eco::vt_upgrade slow
 # No incremental global routing here: the global router skips every net that
 # has wires, so it holds no routes for them in this session, and the resizer's
 # incremental updates stopped with GRT-0703. The nets are routed in step 5.
-tls_eco::split_far_clock_leaves
 repair_design -slew_margin $tls_eco::slew_margin -cap_margin $tls_eco::cap_margin -verbose
 repair_timing -setup -setup_margin $tls_eco::setup_margin -verbose
 repair_timing -hold -hold_margin $tls_eco::hold_margin -verbose
