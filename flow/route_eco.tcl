@@ -35,7 +35,7 @@ namespace eval tls_eco {
     # 0: threshold-voltage swaps only, which keep every cell's outline and
     # pins, so no wire changes. 1: the whole repair with new cells and
     # routing again, with pin access computed ahead of the detailed route.
-    variable route_changes 1
+    variable route_changes 0
     variable max_vt_passes 8
 }
 
@@ -65,12 +65,24 @@ proc tls_eco::signal_net {net} {
 
 # Extract the routed wires and read them for each corner: with one read, the
 # fast corner took the slow corner's wires only in part.
-proc tls_eco::extract {tag} {
-    set spef $::env(RESULTS_DIR)/5_3_route_eco_$tag.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+#
+# The extraction runs in a session of its own: extract_parasitics rewrites
+# the wires of the database that it reads (on R8's database, 176,575 wire
+# entries of 2,000 nets became 33,768), and R8's ECO, which extracted in this
+# session, wrote those wires into the final database, with 31,468 routing
+# markers at sign-off.
+proc tls_eco::extract {tag odb} {
+    set base   $::env(RESULTS_DIR)/5_3_route_eco_$tag
+    set script [open $base.tcl w]
+    puts $script "read_db $odb"
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $script "write_spef $base.spef"
+    close $script
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    exec $openroad -no_init -exit -threads $::env(NUM_CORES) $base.tcl > $base.log 2>@1
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
+        read_spef -corner $corner $base.spef
     }
 }
 
@@ -180,7 +192,7 @@ proc tls_eco::split_far_clock_leaves {} {
 # ------------------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
-tls_eco::extract before
+tls_eco::extract before $::env(RESULTS_DIR)/5_2_route.odb
 tls_eco::slacks before
 
 lassign [tls_eco::snapshot] tls_eco::cells_before tls_eco::nets_before
@@ -257,6 +269,7 @@ proc tls_eco::vt_upgrade {corner} {
 if {!$tls_eco::route_changes} {
     tls_eco::vt_upgrade slow
     tls_eco::check_footprints $tls_eco::cells_before
+    # The swaps keep every wire, so the extracted wires still hold.
     tls_eco::slacks after
     return
 }
@@ -419,5 +432,6 @@ if {![design_is_routed]} {
     utl::error FLW 981 "The route ECO left unrouted nets."
 }
 
-tls_eco::extract after
+write_db $::env(RESULTS_DIR)/5_3_route_eco.odb
+tls_eco::extract after $::env(RESULTS_DIR)/5_3_route_eco.odb
 tls_eco::slacks after
