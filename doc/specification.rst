@@ -646,17 +646,18 @@ layout by ``make clock-report``.
 
 Placement and global-route estimates leave a few misses that only the extracted wires show. A
 route ECO (``flow/route_eco.tcl``) runs on the detailed-routed design before the fillers; its
-report is ``5_3_route_eco.rpt`` among the flow's reports. It extracts the routed wires, reads them
-for the slow and the fast corner, and repairs setup at the slow corner by threshold-voltage swaps
-alone: every LVT cell on the data path of an endpoint with less than 5 ps of slack becomes its
-SLVT twin, pass after pass. A swap keeps the cell's outline and pins, so no wire changes; the step
-stops with an error if any other change appears.
+report is ``5_3_route_eco.rpt`` among the flow's reports. It extracts the routed wires in a second
+OpenROAD process, since the extraction rewrites the wires of the database that it reads, reads
+them for the slow and the fast corner, and repairs setup at the slow corner by threshold-voltage
+swaps alone: every LVT cell on the data path of an endpoint with less than 5 ps of slack becomes
+its SLVT twin, pass after pass. A swap keeps the cell's outline and pins, so no wire changes; the
+step stops with an error if any other change appears.
 
-The script also holds a repair with new cells (clock leaves that reach more than 120 um split by a
-``BUFx12``, slew, setup and hold repair, placement of the new cells only, and routing again of the
-nets around them). It is switched off: on run R7's database the incremental detailed route of that
-repair reported 941,252 violations a third of the way through its first pass. Hold, slew and clock
-slew misses after routing are therefore not repaired on the routed design.
+The script also holds a repair with new cells: a clock leaf whose farthest sink lies more than
+120 um from its driver gets a ``BUFx12`` halfway to the sinks beyond 80 um, then slew, setup and
+hold are repaired, only the new cells are placed, and the nets around them are routed again. It
+is switched off until its incremental detailed route has been seen to finish clean, so hold,
+slew and clock slew misses after routing are not repaired on the routed design.
 
 12. Test
 ========

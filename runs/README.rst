@@ -41,10 +41,10 @@ cells. The runs are listed below.
 The stage reached and the figures that the runs give for sign-off are listed below. WNS and TNS
 are the functional setup figures at the slow corner with ideal clocks. Hold needs the clock
 tree, and overflow and DRC need routing, so no placement run gives them; "n/a" marks such a
-figure. The R7 row gives the sign-off figures of the routed design with propagated clocks and
-extracted parasitics, its worst hold slack over all corners, the router and DRC markers that
-sign-off judges, and the cell area with hold and tree buffers. ``signoff.csv`` is written by the
-sign-off command (``--record``) and holds R7's main figures. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
+figure. The rows R7 to R9 give the sign-off figures of the routed design with propagated clocks
+and extracted parasitics, its worst hold slack over all corners, the router markers that
+sign-off judges (R8's came from wires that its ECO's extraction had rewritten), and the cell area
+with hold and tree buffers. ``signoff.csv`` is written by the sign-off command (``--record``). Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
 of 35,561 um².
 
 .. table::
@@ -61,6 +61,8 @@ of 35,561 um².
    P7    placement        +48.4 ps   0         n/a    n/a                       n/a    9,458
    P8    placement        +39.3 ps   0         n/a    n/a                       n/a    9,460
    R7    GDS (sign-off)   -12.7 ps   -90 ps    -7 ps  0                         0      10,476
+   R8    GDS (sign-off)   +8.3 ps    0         -8 ps  0                         31,468 10,498
+   R9    GDS (sign-off)   +8.3 ps    0         -8 ps  0                         0      10,498
    ===== ================ ========== ========= ====== ========================= ====== ===========
 
 P4 reproduced P3 bit for bit, with equal database checksums from the floorplan on. Global
@@ -99,6 +101,17 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
                                       database; whole sign-off run: open only in
                                       slack (setup -12.7 ps, hold -7.3 ps),
                                       electrical and clocks
+   E1-E7 route ECO trials on R7 and   repair by flavour swaps kept, repair with new    ``route_eco_trials.rst``
+         R8                           cells not yet usable
+   R8    clean checkout to GDS        ``make signoff`` from a clean checkout with      ``routed_r8.rst``
+                                      setup and slew margins and the route ECO;
+                                      setup met, but the ECO's extraction rewrote
+                                      the wires: SIGNOFF FAIL (routing, drc, lvs)
+   R9    ECO to GDS on R8's route     ECO extracting in its own process: SIGNOFF       ``routed_r8.rst``
+                                      OPEN, 25 passed; hold, slew and one clock pin
+                                      open
+   R10   clean checkout to GDS        ``make signoff`` from a clean checkout of R9's   ``routed_r8.rst``
+                                      commit
    ===== ============================ ================================================ ===============================
 
 3. Run P8

@@ -1,0 +1,89 @@
+.. ------------------------------------------------------------------------------
+.. route_eco_trials.rst    repair trials on the routed database of run R7
+.. ------------------------------------------------------------------------------
+
+=================
+Route ECO Trials
+=================
+
+1. Purpose
+==========
+
+Run R7 missed setup by 12.7 ps, hold by 7.3 ps and the slew limit at 32 pins, all after
+extraction of the routed wires. The trials below ran ``flow/route_eco.tcl`` as the fill step's
+hook on a copy of R7's detailed-routed database (``5_2_route.odb``), with six threads, to find a
+repair that needs no new run of the detailed router from scratch. They decided the content of
+the ECO stage of run R8.
+
+2. Trials
+=========
+
+The trials are listed below. E1 to E3 repaired with new cells and routed the touched nets again,
+E4 routed one net again and changed nothing else, and E5 repaired by threshold-voltage swaps
+alone.
+
+.. table::
+
+   ===== ============================================= ==============================================
+   Trial Change                                        Result
+   ===== ============================================= ==============================================
+   E1    incremental global routing started before     stopped with GRT-0703 (no segment connects to
+         the repair                                    the pin position) at the end of setup repair
+   E2    a full global route first, then incremental   the global router skipped every net with wires
+         global routing                                (0 nets routed) and stopped again with GRT-0703
+   E3    repair without incremental global routing;    77 new and 11 resized cells; 523 nets routed
+         wires of 446 changed and neighbouring nets    globally; the detailed router reported 941,252
+         removed, then global and detailed routing     violations 30% through its first pass (31 GB);
+                                                       stopped
+   E4    only the wires of one scan net removed, then  the detailed router stopped 20% through its
+         global and detailed routing                   first pass with DRT-1231 on the SE pin of an
+                                                       untouched flop (20 GB)
+   E5    LVT cells on the data paths of endpoints      one pass swapped 296 cells; setup at the slow
+         below 5 ps at the slow corner swapped to      corner went from -12.66 ps to +6.21 ps, hold
+         their SLVT twins, no other change             unchanged (-7.50 ps at SS, -6.73 ps at FF);
+                                                       91 s in all
+   ===== ============================================= ==============================================
+
+3. Findings
+===========
+
+On this database the resizer's own threshold-voltage move stopped the session with a
+segmentation fault in the global router's callback (``GRouteDbCbk::instItermsDirty``), so E5
+swaps masters by script along the worst path of each endpoint. A flavour swap keeps the outline
+and the pins, so the wires stand as they are, and the ECO stops with an error if any other
+change appears (``make eco-footprint-test`` shows that check passing a flavour swap and failing
+a change from ``BUFx2`` to ``BUFx4``).
+
+Hold and slew repair need new cells, and those need routing. The incremental detailed route
+that this needs did not work in E3 and E4, so the ECO stage of run R8 holds the swaps of E5
+only, and the repair with new cells stays in the script, switched off. The extraction of E1 to
+E5 read the same worst setup slack at the slow corner as R7's sign-off run (-12.66 ps against
+-12.7 ps).
+
+Every trial above extracted in the same session that later wrote the database. That was found
+only on run R8, whose ECO (E5's swaps) left 31,468 routing markers at sign-off where its
+detailed route had ended with none: ``extract_parasitics`` rewrites the wires of the database
+that it reads. On R8's detailed-routed database, the wires of the first 2,000 nets held 176,575
+entries before extraction and 33,768 after it. The ECO now extracts in a second OpenROAD process
+from the database on disk, and the fill step's output then keeps all 3,386,242 wire entries of
+its input. E3's 941,252 violations may well have the same cause, since its router read wires
+that the extraction had rewritten; that was not tried again.
+
+A trial of the repair with new cells on R8's routed database (the split of the one far clock
+leaf, 7 slew buffers, 30 hold buffers, 431 nets routed again globally) stopped before its
+detailed route: ``insert_buffer`` refused with EST-0104 (inconsistent parasitics state) after the
+extracted wires had been read again over the placement estimate. With the split moved ahead of
+that read, the trial reached the global route of the 431 nets and was stopped there, since its
+database held wires rewritten by the extraction as well.
+
+Trial E7 then ran the repair with new cells on R8's detailed-routed database once more, with the
+extraction in its own process and the pin access computed ahead of the detailed route and kept
+(``pin_access``, then ``detailed_route -no_pin_access``). It split the one far clock leaf, put in
+7 slew buffers and 30 hold buffers (72 new cells in all, none resized or moved) and routed 431
+nets again globally. Its detailed route stopped with no DRT-1231, and read no violation 10% and
+20% of the way through its first pass and 766 at 30% (10 min 40 s, 26.8 GB). It was stopped
+there to leave the memory to run R10's detailed route, so whether the router clears those
+violations in its later passes is not known.
+
+Not tried: the global router's incremental mode on a database whose guides the detailed router
+had written back (``-save_guide_updates``).
