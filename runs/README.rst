@@ -44,7 +44,7 @@ tree, and overflow and DRC need routing, so no placement run gives them; "n/a" m
 figure. The rows R7 to R9 give the sign-off figures of the routed design with propagated clocks
 and extracted parasitics, its worst hold slack over all corners, the router markers that
 sign-off judges (R8's came from wires that its ECO's extraction had rewritten), and the cell area
-with hold and tree buffers. ``signoff.csv`` is written by the sign-off command (``--record``). Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
+with hold and tree buffers. ``signoff.csv`` is written by the sign-off command (``--record``) and holds R9's main figures. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
 of 35,561 um².
 
 .. table::
@@ -110,8 +110,9 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
    R9    ECO to GDS on R8's route     ECO extracting in its own process: SIGNOFF       ``routed_r8.rst``
                                       OPEN, 25 passed; hold, slew and one clock pin
                                       open
-   R10   clean checkout to GDS        ``make signoff`` from a clean checkout of R9's   ``routed_r8.rst``
-                                      commit
+   R10   clean checkout, stopped      ``make signoff`` from a clean checkout of R9's   ``routed_r8.rst``
+                                      commit; stopped during the detailed route, no
+                                      figures
    ===== ============================ ================================================ ===============================
 
 3. Run P8

@@ -36,7 +36,7 @@ The RTL, constraints, floorplan and clock tree steps are those of R7.
 The three runs are listed below. R8 and R10 started from a clean checkout (``git clone``, an
 empty build folder, then ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``). R9 took R8's work
 folder up to the detailed route, with the content stamps of all earlier stages unchanged, and
-ran ``make signoff THREADS=6`` on the commit of R10, which reran only the ECO, the final report,
+ran ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` on commit b045803, which reran only the ECO, the final report,
 the GDS, the sign-off run and the project's own checks.
 
 .. table::
@@ -48,7 +48,7 @@ the GDS, the sign-off run and the project's own checks.
                                                                fail, slack, clocks, electrical open
    R9    b045803    R8's detailed route, then ECO to sign-off  SIGNOFF OPEN: 25 passed; slack,
                                                                clocks, electrical open
-   R10   b045803    clean checkout, synthesis to GDS, sign-off see section 5
+   R10   b045803    clean checkout, synthesis to GDS, sign-off stopped in the detailed route
    ===== ========== ========================================== ===================================
 
 3. Run R8
@@ -125,11 +125,30 @@ and corner. The open items are these:
 * clocks: the clock pin of ``keystream_j0`` sees 106.6 ps of slew at TT. It is the one sink of
   its leaf that lies 147 um from the leaf's buffer.
 
-All three need new cells on the routed design. The ECO's repair with new cells (a buffer halfway
+The project's own checks after the sign-off run all passed on R9, and ``make signoff`` ended
+with status 0. The scan shift simulation shifted all 9 chains end to end (1,310 flops in each
+``clk`` chain, 352 in the ``apb_pclk`` chain), the four-state reset simulation found no unknown
+control output, the SLVT share was 4.41% of 71,264 cells, and the floorplan check passed every
+item (utilization 52.2%, core 231.71 x 154.17 um). The clock report gave the figures below for
+``clk`` in func mode.
+
+.. table::
+
+   ====== ============================= ======= =================================
+   Corner Insertion min / mean / max    Skew    Port registers from the mean
+   ====== ============================= ======= =================================
+   SS     359.9 / 396.8 / 449.2 ps      89.3 ps within 15.5 ps
+   FF     207.1 / 242.7 / 274.8 ps      67.7 ps within 10.2 ps
+   ====== ============================= ======= =================================
+
+All three open items need new cells on the routed design. The ECO's repair with new cells (a buffer halfway
 out on the far clock leaf, slew and hold buffers) is written but switched off, since its
 incremental detailed route has not yet been seen to finish (``route_eco_trials.rst``, trial E7).
 
 5. Run R10
 ==========
 
-R10 is the clean-checkout run of the commit of R9.
+R10 started ``make signoff`` from a clean checkout of R9's commit with R8's settings. Its
+detailed route read the same violation counts as R8's after the first three passes (23,105,
+2,394 and 1,562) and ran slower, beside R9's sign-off run and trial E7, so it was stopped during the
+detailed route. It gave no sign-off figures.

@@ -9,38 +9,38 @@ the south edge. The design holds three AES cores, a 32-bit digit-serial GHASH un
 builder, the context controller with five 256x128 context banks and the key table with two
 256x128 key banks.
 
-![Routed layout of run R6](runs/images/routed_r6.png)
+![Routed layout of run R9](runs/images/routed_r9.png)
 
-Routed layout of run R7 (the routing of run R6 with its final filler step): SRAMs (grey boxes) in
-the north row, and the flops of each unit in its colour: AES cores red, GHASH unit blue, record
-builder green, context controller orange, APB registers purple. Gates, buffers and fillers,
-which flat synthesis and the flow name without a unit, are not drawn.
+Routed layout of run R9: SRAMs (grey boxes) in the north row, and the flops of each unit in its
+colour: AES cores red, GHASH unit blue, record builder green, context controller orange, APB
+registers purple. Gates, buffers and fillers, which flat synthesis and the flow name without a
+unit, are not drawn.
 
 ## Targets and results
 
-The figures below come from the whole sign-off run on run R7 (RTL frozen at commit `569eae9`,
-flow and constraints of the commit that adds `runs/routed_r6.rst`), and from the project's own
-checks on R7's final netlist and database (`runs/routed_r6.rst`). Timing is at SS (0.63 V,
-100 C) and FF with 5% OCV, 10% on the SRAMs, 30 ps setup and 8 ps hold uncertainty, propagated
-clocks and extracted parasitics. The engine is not signed off: the whole run leaves three
-checks open.
+The figures below come from the whole sign-off run of run R9 (commit `b045803`: the flow of R8's
+clean-checkout run up to the detailed route, then the route ECO, final report, GDS and sign-off
+of that commit; `runs/routed_r8.rst`) and from the project's own checks on R9's final netlist
+and database. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 10% on the SRAMs, 30 ps
+setup and 8 ps hold uncertainty, propagated clocks and extracted parasitics. The engine is not
+signed off: three checks stay open.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup met at SS | worst setup slack -12.7 ps at SS in func (20 of 22,660 endpoints, GHASH digit loop); met at TT and FF and in shift | sign-off, R7 (open) |
-| Hold at SS and FF | no violation | -7.3 ps at SS (2 endpoints, scan input to the first SI of chain 1), -6.7 ps at FF (15 SRAM write-data endpoints) | sign-off, R7 (open) |
-| Slew and clock slew | Liberty 320 ps; clock pins 60 ps at TT | 32 pins over 320 ps at SS (worst 447 ps); clock pins 85.3 ps at 5 of 10,850 | sign-off, R7 (open) |
+| Core clock | 1.0 GHz, setup met at SS | worst setup slack +8.3 ps at SS in func (GHASH digit loop); met in both modes at every corner | sign-off, R9 |
+| Hold at SS and FF | no violation | -4.3 ps at SS and -1.9 ps at TT (scan inputs to the first SI of two chains), -8.2 ps at FF (32 endpoints between two gated branches) | sign-off, R9 (open) |
+| Slew and clock slew | Liberty 320 ps; clock pins 60 ps at TT | 14 pins over 320 ps at SS, 34 at FF, worst 346 ps; one clock pin 106.6 ps at TT | sign-off, R9 (open) |
 | Block interval within a record | 4.0 cycles | 4.000 cycles | bench run `workload` |
 | Cipher latency, fixed | at most 7 cycles | 5 (minimum 5) in every run without east back-pressure | bench |
 | Tag latency, fixed | at most 15 cycles | 15 (minimum 15) in every run without east back-pressure | bench |
-| Static IR drop | at most 3% per rail | 1.76% (12.3 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off, R7 |
-| SLVT share | at most 28% of cells | 4.34% of 71,061 cells | `make slvt-share`, R7 |
-| Starting utilization | 52% | 52.2% ((8,814 + 9,831 um2) / 35,723 um2) | `make check-final`, R7 |
-| Outline | 1.5:1, long side west-east | core 231.7 x 154.2 um (1.503) | `make check-final`, R7 |
-| Size | about 50,000 cells, 7 SRAMs | 61,536 logic cells synthesized (65,669 with buffers and ties), 71,061 placed with tree and hold buffers, 7 SRAMs | sign-off, R7 |
-| Routing, DRC, LVS, antennas | clean | router 0, DRC 0 outside stock-block classes, LVS trace clean; antenna not applicable (no rules in the kit) | sign-off, R7 |
-| Power (workload) | reported | 74.9 mW (SRAMs 47.7 mW) | sign-off, R7 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slack, clocks and electrical open, antenna, frozen, rebuilt, levels and faults not applicable | sign-off, R7 |
+| Static IR drop | at most 3% per rail | 1.59% (11.1 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off, R9 |
+| SLVT share | at most 28% of cells | 4.41% of 71,264 cells | `make slvt-share`, R9 |
+| Starting utilization | 52% | 52.2% ((8,814 + 9,831 um2) / 35,723 um2) | `make check-final`, R9 |
+| Outline | 1.5:1, long side west-east | core 231.7 x 154.2 um (1.503) | `make check-final`, R9 |
+| Size | about 50,000 cells, 7 SRAMs | 61,536 logic cells synthesized (65,669 with buffers and ties), 71,264 placed with tree and hold buffers, 7 SRAMs | sign-off, R9 |
+| Routing, DRC, LVS, antennas | clean | router 0, DRC 0 outside stock-block classes, LVS trace clean; antenna not applicable (no rules in the kit) | sign-off, R9 |
+| Power (workload) | reported | 74.9 mW (SRAMs 47.7 mW) | sign-off, R9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks and electrical open; antenna, frozen, rebuilt, levels, faults and record not applicable | sign-off, R9 |
 
 `AES_CORES` is 3. Synthesis gave 59,101 cells with two cores, 65,641 with three and 72,567 with
 four. Two cores miss the block rate and cannot hold the fixed tag latency on runs of one-beat
@@ -64,45 +64,60 @@ reference model and the Murphi model of the context pipeline (`doc/model.rst`), 
 (frozen), unit tests, the system testbench with twelve runs, constraints for both modes, and
 the flow from synthesis to GDS with the project's own floorplan, pins, power grid, scan
 insertion and stitching, clock tree steps (branch balance, SRAM clocks on the register tree,
-chains reordered by clock leaf) and hand-off views (`make views`). On R7 the sign-off command
-passes lock, design, bench, coverage (99.3% of lines, 99.1% of branches), mutants (27 of 30 and
-18 of 20 caught), gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals and record
-(26 checks), and prints SIGNOFF OPEN. Antenna is not applicable, since the kit has no antenna
-rules. The scan shift simulation, the four-state reset simulation, the SLVT share and the
-floorplan check pass on R7 and were each seen to fail on a bad input. Coverage runs in CI.
+chains reordered by clock leaf), a route ECO that repairs setup on the extracted wires by
+threshold-voltage swaps (specification section 11.2) and hand-off views (`make views`). On R9
+the sign-off command passes lock, design, bench, coverage (99.3% of lines, 99.1% of branches),
+mutants (27 of 30 and 18 of 20 caught), gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained,
+exceptions and goals (25 checks), and prints SIGNOFF OPEN. Antenna is not applicable, since the
+kit has no antenna rules, and record, since the run wrote `runs/signoff.csv`. The scan shift
+simulation, the four-state reset simulation, the SLVT share and the floorplan check pass on R9
+and were each seen to fail on a bad input. Coverage runs in CI.
+
+`make signoff` from a clean checkout reached the GDS in run R8 (commit `9cb2287`, 2 h 21 min)
+and printed a verdict for every check in both modes: SIGNOFF FAIL, since its route ECO had
+extracted in the session that wrote the database and so rewrote the routed wires (routing, drc
+and lvs failed; the project's own checks passed). R9 is the fixed ECO on R8's detailed route.
+Run R10, `make signoff` from a clean checkout of `b045803`, was stopped during its detailed route
+and gave no figures, so no clean-checkout run of the current flow has finished yet.
 
 Open, each in `signoff/pending` with its figure:
-- slack: the GHASH digit loop misses setup by 12.7 ps at SS. Synthesis mapped the loop's XOR
-  reductions as chains of six XNOR gates behind buffer trees of fanout 22 to 32
-  (`runs/r7_worst_paths.txt`). Hold misses of up to 7.3 ps remain on 17 endpoints. No repair has
-  run on the routed database yet.
-- electrical: 32 pins over the slew limit after routing, mostly long SI and data nets.
-- clocks: one long leaf net that the tree builder buffered gives 5 clock pins 85 ps of slew at
-  TT.
+- slack: hold misses by 4.3 ps at SS and 1.9 ps at TT (scan inputs to the first SI of two
+  chains) and by up to 8.2 ps at FF on 32 endpoints between two gated branches
+  (`runs/r9_worst_paths.txt`). Setup is met.
+- electrical: 14 to 34 pins over the 320 ps slew limit by at most 26 ps.
+- clocks: the clock pin of `keystream_j0`, the one sink of its leaf 147 um from the leaf's
+  buffer, sees 106.6 ps of slew at TT against 60 ps.
 
-Also open: `make signoff` has not yet run from a clean checkout. R6 was built by `make final` in a
-work folder of its own, and R7 redid its filler step, final report and GDS by hand after the
-filler change that `flow/flow.mk` now holds; a clean run takes about three hours. `make views`
-was written but not run.
+All three need new cells on the routed design. The route ECO holds that repair (a buffer
+halfway out on a far clock leaf, slew and hold buffers, placement of the new cells only and an
+incremental route of the nets around them), but it is switched off: its incremental detailed
+route has not yet been seen to finish clean (`runs/route_eco_trials.rst`). Also open: `make
+views` was written but not run, and its Liberty views would count the SDC's input driving cell
+into every arc.
 
-Known weaknesses: five mutants survive (5 and 29 in the record builder, which change nothing seen
-at the ports in any run, 30, also in the builder, whose condition no run reached, and 98 and 108 in the command crossing's core side, which only
-change timing that the specification leaves free; `tb/README.rst`). A session set up on a key
-handle that was never installed is accepted. `packet_count` is not checked against the layout
-for a valid session. The flow generator must split a piece's last beat where it would complete
-two plaintext east beats, and a type byte alone on lane 0 after a segment's last beat is timed
-from the beat before it (specification section 7). The clock report cannot see the registers
-behind clock gates in shift mode, where OpenSTA passes no edge through a gate held open. The
-flow's own final report reads a 27% grid drop with its vectorless power estimate, against
-sign-off's 1.76%, and the difference was not traced.
+Known weaknesses: five mutants survive, none of which a check at the ports can catch (5, 29 and
+30 in the record builder change nothing in any reachable state, 98 and 108 in the command
+crossing's core side only change timing that the specification leaves free; `tb/README.rst`
+section 6). A session set up on a key handle that was never installed is accepted.
+`packet_count` is not checked against the layout for a valid session. The flow generator must
+split a piece's last beat where it would complete two plaintext east beats, and a type byte
+alone on lane 0 after a segment's last beat is timed from the beat before it (specification
+section 7). The clock report cannot see the registers behind clock gates in shift mode, where
+OpenSTA passes no edge through a gate held open. The flow's own final report reads a 26% grid
+drop, against sign-off's 1.59%; it estimates 285 mW at the slow corner without the workload's
+activity, 3.8 times sign-off's 74.9 mW, and the rest of the difference was not traced. The
+placement check fails its chain links when it runs after the clock tree step, which reorders the
+chain file in the same folder; CI runs it right after placement.
 
 ## Use
 
     make test          # unit tests, reference-model vectors, sign-off design, bench, coverage, mutants
     make ci            # test, then the flow through placement, its checks and the early sign-off
     make final         # synthesis to GDS into build/flow (FLOW_WORK sets another folder)
+    make eco           # the route ECO alone, on the detailed-routed database
     make signoff       # make final, the whole sign-off run, then the project's own checks
+    make eco-footprint-test  # the route ECO's swap check on a flavour swap and an outline change
     make views         # GDS, LEF, Liberty at both corners, netlist, SPEF and SDC into build/views
     make model         # the Murphi model (needs the Debian package rumur), outside CI
 
