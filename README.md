@@ -65,7 +65,7 @@ reference model and the Murphi model of the context pipeline (`doc/model.rst`), 
 the flow from synthesis to GDS with the project's own floorplan, pins, power grid, scan
 insertion and stitching, clock tree steps (branch balance, SRAM clocks on the register tree,
 chains reordered by clock leaf), a route ECO that repairs setup on the extracted wires by
-threshold-voltage swaps (specification section 11.2) and hand-off views (`make views`). On R9
+threshold-voltage swaps (specification section 11.2). On R9
 the sign-off command passes lock, design, bench, coverage (99.3% of lines, 99.1% of branches),
 mutants (27 of 30 and 18 of 20 caught), gatesim, size, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained,
