@@ -136,5 +136,24 @@ signoff: final
 	done; \
 	exit $$status
 
+# ------------------------------------------------------------------------------
+# Documentation
+# ------------------------------------------------------------------------------
+
+# Pin, supply, wire length and chain tables of the integration notes, from one
+# run's final database, chain file and sign-off report. The target names no
+# prerequisites, so pointed at another run it never rebuilds that run.
+INTEGRATION_RESULTS ?= $(FLOW_RESULTS)
+INTEGRATION_SIGNOFF ?= $(SIGNOFF_OUT)
+INTEGRATION_TABLES  := build/integration_tables.rst
+
+.PHONY: integration-tables
+
+integration-tables:
+	@rm -f $(INTEGRATION_TABLES)
+	TABLES_ODB=$(INTEGRATION_RESULTS)/6_final.odb TABLES_CHAINS=$(INTEGRATION_RESULTS)/scan_chains_cts.txt \
+	TABLES_REPORT=$(INTEGRATION_SIGNOFF)/report.json TABLES_OUT=$(INTEGRATION_TABLES) \
+	    openroad -exit -no_init -no_splash -threads 1 scripts/integration_tables.tcl
+
 clean:
 	rm -rf build/*

@@ -135,6 +135,8 @@ power and IR drop as such). No shift-mode Liberty view is written.
     make eco-footprint-test  # the route ECO's swap check on a flavour swap and an outline change
     make views         # GDS, LEF, Liberty at both corners, netlists, SPEF and SDC into build/views
     make views-check-fault   # the views check on the writer's own models, which it must fail
+    make integration-tables  # measured tables of doc/integration.rst into build/integration_tables.rst;
+                             # INTEGRATION_RESULTS and INTEGRATION_SIGNOFF point it at another run
     make model         # the Murphi model (needs the Debian package rumur), outside CI
 
 The project's own checks of the final design are `make scan-shift` (every chain shifted end to
