@@ -16,10 +16,10 @@ contains seven ``fakeram_256x128`` SRAMs in one row along its north edge. It is 
 R12 (commit b36c73b), ``make signoff`` from a clean checkout, printed SIGNOFF PASS.
 
 Values that the flow scripts and constraints set are given as design values. Figures measured on
-a run are kept in tables of their own, each naming the run. The outline, clocks, power and IR
-drop come from run R12 (commit b36c73b). The pin positions, supply pins, wire lengths and chains
-come from run R9 (commit b045803), whose floorplan, pins and grid were built by the same scripts
-on a die 0.276 um wider and 0.184 um taller.
+a run are kept in tables of their own, and every one of them comes from run R12 (commit
+b36c73b). The tables of pin positions, supply pins, wire length and scan chains are written by
+``make integration-tables`` from the run's final database, its chain file and its sign-off
+report, and are given here as written.
 
 2. Outline
 ==========
@@ -66,24 +66,24 @@ in the functional mode, because each chain output is gated with ``scan_en``.
 3.1 Pin positions
 -----------------
 
-The tables below give the pin centres along each edge in run R9 (commit b045803), read from its
-final database. The layer is that of the group's first pin. West and east positions are y, south
-positions are x, in um from the die origin.
+The tables below give the pin centres along each edge in run R12 (commit b36c73b), read from
+its final database. The layer is that of the group's first pin. West and east positions are y,
+south positions are x, in um from the die origin.
 
 .. table::
 
    ================= ==== ====== ================= ===================
    West group        Bits Dir    First layer       Span (y, um)
    ================= ==== ====== ================= ===================
-   ``pay_tvalid``    1    in     M4                66.588
-   ``pay_tready``    1    out    M6                66.768
-   ``pay_tdata``     64   in     M4                66.972 to 79.056
-   ``pay_tkeep``     8    in     M4                79.260 to 80.592
-   ``pay_tlast``     1    in     M4                80.796
-   ``pay_tuser``     8    in     M6                80.976 to 82.332
-   ``desc_valid``    1    in     M6                82.512
-   ``desc_ready``    1    out    M4                82.716
-   ``desc_data``     48   in     M6                82.896 to 91.932
+   ``pay_tvalid``    1    in     M4                66.492
+   ``pay_tready``    1    out    M6                66.704
+   ``pay_tdata``     64   in     M4                66.876 to 78.992
+   ``pay_tkeep``     8    in     M4                79.164 to 80.528
+   ``pay_tlast``     1    in     M4                80.700
+   ``pay_tuser``     8    in     M6                80.912 to 82.236
+   ``desc_valid``    1    in     M6                82.448
+   ``desc_ready``    1    out    M4                82.620
+   ``desc_data``     48   in     M6                82.832 to 91.836
    ================= ==== ====== ================= ===================
 
 .. table::
@@ -91,12 +91,12 @@ positions are x, in um from the die origin.
    ================= ==== ====== ================= ===================
    East group        Bits Dir    First layer       Span (y, um)
    ================= ==== ====== ================= ===================
-   ``seg_tvalid``    1    out    M4                71.292
-   ``seg_tready``    1    in     M6                71.504
-   ``seg_tdata``     64   out    M4                71.676 to 83.792
-   ``seg_tkeep``     8    out    M4                83.964 to 85.328
-   ``seg_tuser``     9    out    M4                85.500 to 87.036
-   ``seg_tlast``     1    out    M6                87.248
+   ``seg_tvalid``    1    out    M4                71.196
+   ``seg_tready``    1    in     M6                71.376
+   ``seg_tdata``     64   out    M4                71.580 to 83.664
+   ``seg_tkeep``     8    out    M4                83.868 to 85.200
+   ``seg_tuser``     9    out    M4                85.404 to 86.940
+   ``seg_tlast``     1    out    M6                87.120
    ================= ==== ====== ================= ===================
 
 .. table::
@@ -104,23 +104,23 @@ positions are x, in um from the die origin.
    ================= ==== ====== ================= ===================
    South group       Bits Dir    First layer       Span (x, um)
    ================= ==== ====== ================= ===================
-   ``apb_pclk``      1    in     M5                107.820
-   ``apb_presetn``   1    in     M7                107.984
-   ``apb_psel``      1    in     M5                108.204
-   ``apb_penable``   1    in     M7                108.368
-   ``apb_pwrite``    1    in     M5                108.588
-   ``apb_paddr``     12   in     M7                108.752 to 110.892
-   ``apb_pwdata``    32   in     M7                111.056 to 117.036
-   ``apb_prdata``    32   out    M7                117.200 to 123.180
-   ``apb_pready``    1    out    M7                123.344
-   ``apb_pslverr``   1    out    M5                123.564
-   ``irq``           1    out    M7                123.728
-   ``clk``           1    in     M5                123.948
-   ``rst_n``         1    in     M7                124.112
-   ``scan_en``       1    in     M5                124.332
-   ``test_mode``     1    in     M7                124.496
-   ``scan_in``       9    in     M5                124.716 to 126.252
-   ``scan_out``      9    out    M7                126.416 to 127.952
+   ``apb_pclk``      1    in     M5                107.676
+   ``apb_presetn``   1    in     M7                107.856
+   ``apb_psel``      1    in     M5                108.060
+   ``apb_penable``   1    in     M7                108.240
+   ``apb_pwrite``    1    in     M5                108.444
+   ``apb_paddr``     12   in     M7                108.624 to 110.748
+   ``apb_pwdata``    32   in     M7                110.928 to 116.892
+   ``apb_prdata``    32   out    M7                117.072 to 123.036
+   ``apb_pready``    1    out    M7                123.216
+   ``apb_pslverr``   1    out    M5                123.420
+   ``irq``           1    out    M7                123.600
+   ``clk``           1    in     M5                123.804
+   ``rst_n``         1    in     M7                123.984
+   ``scan_en``       1    in     M5                124.188
+   ``test_mode``     1    in     M7                124.368
+   ``scan_in``       9    in     M5                124.572 to 126.108
+   ``scan_out``      9    out    M7                126.288 to 127.824
    ================= ==== ====== ================= ===================
 
 4. Power Grid and Supply Pins
@@ -145,8 +145,8 @@ one of them. The design values of the grid are listed below.
    M9    south-north 1.6 um    21.6 um      supply pins, paired as on M8
    ===== =========== ========= ============ =========================================
 
-The supply pins and M8 straps of run R9 (commit b045803), read from its final database, are
-given below, with the index k counting from 0.
+The supply pins and M8 straps of run R12 (commit b36c73b), read from the special wires of its
+final database, are given below, with the index k counting from 0.
 
 .. table::
 
@@ -167,14 +167,18 @@ mesh. The top must keep its own wiring off M1 to M8 over the whole die and use M
 only for supply straps that land on the block's supply pins. Signal pins are reached from outside
 the die edge on their own layers.
 
-The wire length by layer of run R9 (commit b045803), from its sign-off run, is listed below.
+The wire length by layer of run R12 (commit b36c73b) is listed below. It is taken from the
+routing figures of the run's sign-off report, which count the routed wires of the signal nets,
+the clock nets among them, and not the supply straps, so M8 and M9 hold none. The sign-off
+figure is used rather than a second count from the database, because it is the one that the run
+recorded and that earlier runs give.
 
 .. table::
 
    ======= ========= ========= ========= ========= ======== ======== ======== ======== =========
    Layer   M1        M2        M3        M4        M5       M6       M7       M8, M9   All
    ======= ========= ========= ========= ========= ======== ======== ======== ======== =========
-   um      10,296    116,294   201,988   104,772   53,528   71,357   9,889    0        568,124
+   um      11,950    116,303   203,569   107,974   53,577   72,135   10,087   0        575,594
    ======= ========= ========= ========= ========= ======== ======== ======== ======== =========
 
 6. Clocks
@@ -297,8 +301,8 @@ gate is open and the SRAM chip enables are held off (specification, section 2.3)
 shift simulation holds both resets high, and the test controller should do the same. The shift
 budgets are those of section 7 at the 10 ns period, 4,000 ps in and 4,500 ps out.
 
-The chains of run R9 (commit b045803), from its chain file, are listed below. The scan shift
-simulation shifted every chain end to end on R9's final netlist.
+The chains of run R12 (commit b36c73b), from the chain file that its clock tree step wrote, are
+listed below. The scan shift simulation shifted every chain end to end on R12's final netlist.
 
 .. table::
 
