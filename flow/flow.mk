@@ -129,7 +129,8 @@ $(FINAL_ODB) $(FINAL_GDS) &: $(ROUTED_ODB) $(STAMPS)/final.md5
 # Every view is built from the final database in sessions of its own, and none
 # of them writes a database. ASAP7 has one set of extraction rules, so both
 # corners read the flow's own extraction. Sign-off's per-corner files were
-# byte for byte the same past their header in run R9.
+# byte for byte the same past their header in run R9. The Liberty views of the
+# shift mode carry the mode in their names, those of the functional mode do not.
 VIEWS         := build/views
 VIEWS_SPEF_SS ?= $(FLOW_RESULTS)/6_final.spef
 VIEWS_SPEF_FF ?= $(FLOW_RESULTS)/6_final.spef
@@ -162,38 +163,51 @@ views:
 	    VIEWS_SDC=$(VIEWS)/tls_record_engine_func.sdc VIEWS_OUT=$(VIEWS)/tls_record_engine_ss.lib)
 	$(call view_step,liberty_ff,VIEWS_STEP=liberty VIEWS_CORNER=FF \
 	    VIEWS_SDC=$(VIEWS)/tls_record_engine_func.sdc VIEWS_OUT=$(VIEWS)/tls_record_engine_ff.lib)
+	$(call view_step,liberty_shift_ss,VIEWS_STEP=liberty VIEWS_CORNER=SS \
+	    VIEWS_SDC=$(VIEWS)/tls_record_engine_shift.sdc VIEWS_OUT=$(VIEWS)/tls_record_engine_shift_ss.lib)
+	$(call view_step,liberty_shift_ff,VIEWS_STEP=liberty VIEWS_CORNER=FF \
+	    VIEWS_SDC=$(VIEWS)/tls_record_engine_shift.sdc VIEWS_OUT=$(VIEWS)/tls_record_engine_shift_ff.lib)
 	@ls -l $(VIEWS)
 
 # Each Liberty view inside a wrapper against the flat design, port by port,
-# at both corners in the functional mode. A view may differ by 5 ps at most.
-VIEWS_CHECK = python3 scripts/views_check.py --odb $(FINAL_ODB) --sdc $(VIEWS)/tls_record_engine_func.sdc \
-                  --spef-ss $(VIEWS_SPEF_SS) --spef-ff $(VIEWS_SPEF_FF)
+# at both corners and with its own mode's SDC. A view may differ by 5 ps at
+# most. Both modes are checked even when the first fails.
+VIEWS_CHECK_THREADS ?= 2
+VIEWS_CHECK = python3 scripts/views_check.py --odb $(FINAL_ODB) --mode $(1) --sdc $(VIEWS)/tls_record_engine_$(1).sdc \
+                  --spef-ss $(VIEWS_SPEF_SS) --spef-ff $(VIEWS_SPEF_FF) --threads $(VIEWS_CHECK_THREADS)
 
 views-check:
-	$(VIEWS_CHECK) --lib-ss $(VIEWS)/tls_record_engine_ss.lib --lib-ff $(VIEWS)/tls_record_engine_ff.lib \
-	    --work $(VIEWS)/check
+	@status=0; \
+	$(call VIEWS_CHECK,func) --lib-ss $(VIEWS)/tls_record_engine_ss.lib --lib-ff $(VIEWS)/tls_record_engine_ff.lib \
+	    --work $(VIEWS)/check/func || status=1; \
+	$(call VIEWS_CHECK,shift) --lib-ss $(VIEWS)/tls_record_engine_shift_ss.lib \
+	    --lib-ff $(VIEWS)/tls_record_engine_shift_ff.lib --work $(VIEWS)/check/shift || status=1; \
+	exit $$status
 
 # The check on a bad input: the writer's own models, with the SDC's driving
 # cells counted into every arc. The check must fail on them with ports over
-# the limit (status 1), not because it cannot run (status 2).
-VIEWS_FAULT := build/views_fault
+# the limit (status 1), not because it cannot run (status 2). The mode is func
+# unless VIEWS_FAULT_MODE=shift is given.
+VIEWS_FAULT      := build/views_fault
+VIEWS_FAULT_MODE ?= func
 
 views-check-fault:
 	@rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)
 	@for corner in SS FF; do \
 	    lower=$$(echo $$corner | tr A-Z a-z); \
-	    env FAULT_CORNER=$$corner FAULT_ODB=$(FINAL_ODB) FAULT_SDC=$(VIEWS)/tls_record_engine_func.sdc \
+	    env FAULT_CORNER=$$corner FAULT_ODB=$(FINAL_ODB) FAULT_SDC=$(VIEWS)/tls_record_engine_$(VIEWS_FAULT_MODE).sdc \
 	        FAULT_SPEF=$$([ $$corner = SS ] && echo $(VIEWS_SPEF_SS) || echo $(VIEWS_SPEF_FF)) \
 	        FAULT_OUT=$(VIEWS_FAULT)/writer_$$lower.lib \
 	        openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit tests/views/writer_model.tcl \
 	        > $(VIEWS_FAULT)/writer_$$lower.log 2>&1 || { echo "FAIL views-check-fault: no model at $$corner"; exit 1; }; \
 	done
-	@$(VIEWS_CHECK) --lib-ss $(VIEWS_FAULT)/writer_ss.lib --lib-ff $(VIEWS_FAULT)/writer_ff.lib \
+	@$(call VIEWS_CHECK,$(VIEWS_FAULT_MODE)) --lib-ss $(VIEWS_FAULT)/writer_ss.lib --lib-ff $(VIEWS_FAULT)/writer_ff.lib \
 	    --work $(VIEWS_FAULT)/check; status=$$?; \
 	if [ $$status -eq 1 ]; then \
-	    echo "PASS views-check-fault: the check failed on the writer's own models"; \
+	    echo "PASS views-check-fault: the check failed on the writer's own $(VIEWS_FAULT_MODE) models"; \
 	else \
-	    echo "FAIL views-check-fault: the check gave exit status $$status, not 1, on the writer's own models"; exit 1; \
+	    echo "FAIL views-check-fault: the check gave exit status $$status, not 1, on the writer's own $(VIEWS_FAULT_MODE) models"; \
+	    exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------

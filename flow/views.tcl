@@ -4,7 +4,8 @@
 
 # Environment: VIEWS_STEP (abstract, netlist, constraints or liberty),
 # VIEWS_ODB, VIEWS_OUT and, by step, VIEWS_MODE, VIEWS_CORNER, VIEWS_SDC,
-# VIEWS_SPEF_SS and VIEWS_SPEF_FF.
+# VIEWS_SPEF_SS and VIEWS_SPEF_FF. A Liberty library takes the name of its
+# file, so that it names its mode and corner.
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL views: $name is not set"
@@ -139,7 +140,7 @@ if {$step eq "constraints"} {
 
 if {$step eq "liberty"} {
     set corner [need VIEWS_CORNER]
-    set model  [string tolower ${design}_$corner]
+    set model  [file rootname [file tail $out]]
 
     # The model reads the resolved SDC without port delays, loads and drivers.
     # write_timing_model would count an input's driving cell, and that of the

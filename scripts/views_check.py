@@ -233,7 +233,8 @@ def corner_check(corner, args, sdc_text, pins_file, verilog, work):
 def main():
     parser = argparse.ArgumentParser(description="Port slacks through the Liberty views against the flat design")
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--sdc", required=True, help="the hand-off SDC of the functional mode")
+    parser.add_argument("--mode", required=True, choices=("func", "shift"))
+    parser.add_argument("--sdc", required=True, help="the mode's hand-off SDC")
     parser.add_argument("--lib-ss", required=True)
     parser.add_argument("--lib-ff", required=True)
     parser.add_argument("--spef-ss", required=True)
@@ -271,19 +272,19 @@ def main():
                     for corner in ("SS", "FF")}
             results = {corner: job.result() for corner, job in jobs.items()}
     except (Broken, OSError, KeyError, ValueError) as error:
-        print(f"FAIL views-check: cannot run: {error}")
+        print(f"FAIL views-check {args.mode}: cannot run: {error}")
         return 2
 
     failed = False
     with open(report, "w") as output:
-        output.write("corner\tport\tdirection\tcheck\tflat_ps\tview_ps\tdifference_ps\n")
+        output.write("mode\tcorner\tport\tdirection\tcheck\tflat_ps\tview_ps\tdifference_ps\n")
         for corner, (flat, view, dropped, seconds) in results.items():
             rows, faults = compare(flat, view, clocks)
             for port, direction, side, flat_value, view_value, difference in rows:
-                output.write(f"{corner}\t{port}\t{direction}\t{side}\t{fmt(flat_value)}\t{fmt(view_value)}\t"
+                output.write(f"{args.mode}\t{corner}\t{port}\t{direction}\t{side}\t{fmt(flat_value)}\t{fmt(view_value)}\t"
                              f"{'n/a' if difference is None else f'{difference:+.2f}'}\n")
             compared = [row for row in rows if row[5] is not None]
-            print(f"{corner}: {len({row[0] for row in rows})} ports, {len(compared)} slacks compared, "
+            print(f"{args.mode} {corner}: {len({row[0] for row in rows})} ports, {len(compared)} slacks compared, "
                   f"{dropped} inner exceptions left to the view, {seconds:.0f} s")
             for side in ("setup", "hold"):
                 for direction in ("input", "output"):
@@ -299,7 +300,7 @@ def main():
             if not compared:
                 faults.append("nothing compared")
             failed |= bool(faults)
-    print(f"{'FAIL' if failed else 'PASS'} views-check: limit {LIMIT_PS:.0f} ps, table in {report}")
+    print(f"{'FAIL' if failed else 'PASS'} views-check {args.mode}: limit {LIMIT_PS:.0f} ps, table in {report}")
     return 1 if failed else 0
 
 
