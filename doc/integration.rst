@@ -337,8 +337,8 @@ The figures of run R12 (commit b36c73b), from its sign-off run, are listed below
 ==================
 
 ``make views`` builds the views below from the final database into ``build/views``; ``make
-signoff`` builds them ahead of the sign-off run. The LEF and Liberty files in ``views/`` are those
-of run R12.
+signoff`` builds them ahead of the sign-off run. The LEF and the functional Liberty files in
+``views/`` are those of run R12. The shift-mode Liberty files are not yet committed there.
 
 .. table::
 
@@ -348,16 +348,63 @@ of run R12.
    GDS                       the final layout that sign-off judged
    LEF                       outline, signal pins, ``VDD`` and ``VSS`` on M9, obstructions
                              on M1 to M8
-   Liberty SS and FF         the functional mode at each corner
+   Liberty, functional       one file for each corner, ``tls_record_engine_ss.lib`` and
+                             ``tls_record_engine_ff.lib``
+   Liberty, shift            one file for each corner, ``tls_record_engine_shift_ss.lib`` and
+                             ``tls_record_engine_shift_ff.lib``
    netlists                  the final netlist, without and with supply connections
    SPEF                      the extracted parasitics, one file for each corner
    SDC                       one file for each mode (func, shift)
    ========================= ===============================================================
 
-Each Liberty view is written with propagated clocks and the extracted parasitics in a session
-that holds its corner alone, so every arc from ``clk`` or ``apb_pclk`` contains the clock's
-insertion delay. The shift mode has no Liberty view and is timed on the netlist with its SPEF and
-SDC.
+Each Liberty view is written from its mode's SDC with propagated clocks and the extracted
+parasitics in a session that holds its corner alone, so every arc from ``clk`` or ``apb_pclk``
+contains the clock's insertion delay. Every library is named after its file, and its cell is
+``tls_record_engine``. The shift views hold ``scan_en`` and ``test_mode`` at 1 and both clocks at
+10 ns (section 9), so a top must apply the same case values when it times them.
+
+``make views-check`` places each Liberty view in a wrapper, times it in OpenSTA with its own
+mode's SDC and compares every port's setup and hold slack with the flat design at the same
+corner. A difference over 5 ps, a port timed on one side only or a run that cannot finish fails
+the check. The views built from the final database of run R12 (commit b36c73b) gave the results
+below.
+
+.. table::
+
+   ====== ====== ================ =========== =======================================
+   Mode   Corner Slacks compared  Over 5 ps   Largest difference (view - flat)
+   ====== ====== ================ =========== =======================================
+   func   SS     616              0           -0.42 ps, ``seg_tdata[31]`` hold
+   func   FF     616              0           +0.44 ps, ``seg_tdata[31]`` setup
+   shift  SS     192              0           +0.16 ps, ``pay_tready`` setup
+   shift  FF     192              0           +0.10 ps, ``apb_prdata[18]`` setup
+   ====== ====== ================ =========== =======================================
+
+In the shift mode the timing engine passes no rising clock edge through a clock gate whose test
+input is held at 1, so the registers behind the gates are timed neither in the flat design nor in
+the views. The shift views therefore have no arcs at 221 ports, which the check leaves out as
+untimed on both sides. These are ``pay_tdata``, ``pay_tkeep``, ``pay_tuser``, ``pay_tlast``,
+``desc_data``, ``seg_tdata``, ``seg_tuser``, ``seg_tlast``, seven bits of ``seg_tkeep``,
+``scan_in[2]``, ``scan_in[5]`` to ``scan_in[7]`` and ``scan_out[1]`` to ``scan_out[7]``.
+
+The check was seen to fail on a bad input in each mode. ``make views-check-fault`` builds the
+timing writer's own models, which count the SDC's driving cells into every arc, and passes only
+if the check fails on them with status 1. ``VIEWS_FAULT_MODE=shift`` selects the shift mode. On
+the database of run R12 the results were as follows.
+
+.. table::
+
+   ====== ====== ================ =========== =======================================
+   Mode   Corner Slacks compared  Over 5 ps   Largest difference (view - flat)
+   ====== ====== ================ =========== =======================================
+   func   SS     616              608         +355.6 ps, ``rst_n`` setup
+   func   FF     616              602         +218.1 ps, ``rst_n`` setup
+   shift  SS     192              184         +355.6 ps, ``rst_n`` setup
+   shift  FF     192              178         +218.1 ps, ``rst_n`` setup
+   ====== ====== ================ =========== =======================================
+
+The shift check given the functional views also failed with status 1, at 432 slacks of each
+corner that are timed in one mode only.
 
 12. Caveats
 ===========
@@ -387,7 +434,8 @@ The weaknesses below are known and stay as they are.
   ports: three change no reachable state, and two change only timing of the command crossing
   that the specification leaves free.
 * The clock report cannot see the registers behind clock gates in the shift mode, where the
-  timing engine passes no edge through a gate held open.
+  timing engine passes no rising edge through a gate held open. For the same reason the shift
+  views have no arcs at the 221 ports listed in section 11.
 * The flow's own final report reads a grid drop of 26%. It uses a vectorless power estimate at
   SS, which gives the standard cells 265 mW against 27.2 mW with the workload. The figures of
   section 10 are those of sign-off.

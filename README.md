@@ -101,7 +101,10 @@ compares them with the views that `make views` builds (`[[rebuilt]]`). R12's own
 yet hold these files, so its sign-off run left the comparison out; `signoff run --only
 lock,rebuilt` on R12's build with them passed 3 of 3. On R12, `make views-check` timed every port
 through the Liberty views within 0.44 ps of the flat design at SS and FF (1,232 slacks; first
-shown on R9, `runs/views_r9.rst`).
+shown on R9, `runs/views_r9.rst`). `make views` also writes Liberty views of the shift mode at SS
+and FF. Built from R12's final database, they timed the 384 port slacks that the flat design has
+in the shift mode within 0.16 ps (TLS Record Engine Integration Notes, section 11). They are not
+yet committed in `views/`.
 
 Open:
 - The route ECO's repair with new cells (hold and slew buffers placed on the routed design and
@@ -117,12 +120,14 @@ session set up on a key handle that was never installed is accepted. `packet_cou
 checked against the layout for a valid session. The flow generator must split a piece's last
 beat where it would complete two plaintext east beats, and a type byte alone on lane 0 after a
 segment's last beat is timed from the beat before it (specification section 7). The clock
-report cannot see the registers behind clock gates in shift mode, where OpenSTA passes no edge
-through a gate held open. The flow's own final report reads a 26% grid drop, against
-sign-off's figures under 2%; it uses a vectorless power estimate at the slow corner, which gives
+report cannot see the registers behind clock gates in shift mode, where OpenSTA passes no rising
+edge through a gate held open. For the same reason the shift-mode Liberty views have no arcs at
+the 221 ports whose registers lie behind a gate, among them `scan_in[2]`, `scan_in[5]` to
+`scan_in[7]` and `scan_out[1]` to `scan_out[7]`. The flow's own final report reads a 26% grid
+drop, against sign-off's figures under 2%; it uses a vectorless power estimate at the slow corner, which gives
 the standard cells 265 mW against 27.2 mW with the workload's activity (`runs/ir_trace.rst`).
 Figures that rest on the typical-only SRAM model are estimates (sign-off notes the SRAM paths,
-power and IR drop as such). No shift-mode Liberty view is written.
+power and IR drop as such).
 
 ## Use
 
@@ -133,17 +138,20 @@ power and IR drop as such). No shift-mode Liberty view is written.
     make eco           # the route ECO alone, on the detailed-routed database
     make signoff       # make final, the whole sign-off run, then the project's own checks
     make eco-footprint-test  # the route ECO's swap check on a flavour swap and an outline change
-    make views         # GDS, LEF, Liberty at both corners, netlists, SPEF and SDC into build/views
+    make views         # GDS, LEF, Liberty of both modes at both corners, netlists, SPEF and SDC
+                       # into build/views
     make views-check-fault   # the views check on the writer's own models, which it must fail
+                             # (VIEWS_FAULT_MODE=shift for the shift mode)
     make model         # the Murphi model (needs the Debian package rumur), outside CI
 
 The project's own checks of the final design are `make scan-shift` (every chain shifted end to
 end in Icarus), `make xcheck` (four-state reset simulation in Icarus), `make slvt-share`,
 `make check-final` (utilization, outline, macros, pins, chains and layers), `make
 clock-report` (insertion delay, skew and clock slew per mode and corner) and `make views-check`
-(each port's setup and hold slack through the Liberty views against the flat design, 5 ps at
-most). `make signoff` builds the views ahead of the sign-off command, which compares them with the
-committed ones in `views/`, runs the checks after it and fails if any fails.
+(each port's setup and hold slack through the Liberty views of each mode against the flat
+design, 5 ps at most). `make signoff` builds the views ahead of the sign-off command, which
+compares them with the committed ones in `views/`, runs the checks after it and fails if any
+fails.
 
 The test command of continuous integration is `make ci` (`.ci/run`).
 
