@@ -686,19 +686,29 @@ layout by ``make clock-report``.
 Placement and global-route estimates leave a few misses that only the extracted wires show. A
 route ECO (``flow/route_eco.tcl``) runs on the detailed-routed design before the fillers; its
 report is ``5_3_route_eco.rpt`` among the flow's reports. It extracts the routed wires in a second
-OpenROAD process, since the extraction rewrites the wires of the database that it reads, reads
-them for the slow and the fast corner, and repairs setup at the slow corner by threshold-voltage
-swaps alone: every LVT cell on the data path of an endpoint with less than 5 ps of slack becomes
-its SLVT twin, pass after pass. A swap keeps the cell's outline and pins, so no wire changes; the
-step stops with an error if any other change appears.
+OpenROAD process, since the extraction rewrites the wires of the database that it reads, and reads
+them for the slow and the fast corner. It then repairs in two steps.
 
-The script also holds a repair with new cells: slew, setup and hold are repaired on the
-extracted wires, only the new cells are placed, and the wires of the nets on and beside the
-changed cells are routed again. It is switched off, because its incremental detailed route has
-not been seen to finish. In trial E8 it stopped after 23 minutes with DRT-1231 (a pin without
-an access point) on a flop that the repair had not touched. The misses that it would repair are
-therefore prevented ahead of routing (section 11.1), and the route ECO reports every endpoint
-below zero after extraction, with its slack before and after the swaps, and every changed cell.
+Setup at the slow corner is repaired first by threshold-voltage swaps. Every LVT cell on the data
+path of an endpoint with less than 5 ps of slack becomes its SLVT twin, pass after pass. A swap
+keeps the cell's outline and pins, so no wire changes.
+
+Slew and capacitance (10% margin), setup (5 ps) and hold (6 ps at both corners) are then repaired
+with new or resized cells. The hold margin covers the 4 to 6 ps by which hold inside a block
+reads worse in flat timing of the chip than in the block alone. Only the new and resized cells
+are placed, with every other cell locked. The nets whose pins changed are routed globally, and
+the detailed router then routes every net again, from the kept global routes of the unchanged
+nets and the new ones of the changed nets, with the settings of the main route. The step fails
+if the router ends with a violation or an unrouted net. The new wires are extracted, and a
+second pass of swaps repairs setup on them. Without a new, resized or moved cell the router is
+not run.
+
+A detailed route of the changed nets alone beside the old wires was tried first (trial E8). It
+swept the whole die at the cost of a full pass and stopped with DRT-1231 (a pin without an
+access point) on a flop that the repair had not touched. The route from the kept global routes
+costs one detailed route (about 40 minutes at 12 threads) and needs no new access to any old
+wire. The report lists every swapped, new, resized or moved cell, and every endpoint below the
+margins at the first extraction with its slack before and after.
 
 12. Test
 ========

@@ -38,9 +38,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_hold.tcl
 # Route ECO
 # ------------------------------------------------------------------------------
 
-# Sourced by the fill step on the detailed-routed design, before the fillers:
-# repair on extracted wires, place only new and resized cells, route again
-# only the nets around them (flow/route_eco.tcl).
+# Sourced by the fill step on the detailed-routed design, before the fillers.
+# It repairs on the extracted wires, places only new and resized cells and
+# routes again from the kept global routes (flow/route_eco.tcl).
 # Its margins are in that file, so that a change to them reruns only the ECO.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
 

@@ -3,41 +3,28 @@
 # ------------------------------------------------------------------------------
 
 # Sourced by the fill step (PRE_FILLCELL_TCL) on the detailed-routed design,
-# before the fillers go in. Placement and global-route estimates left setup,
-# hold and slew misses that only the extracted wires show (run R7: setup
-# -12.7 ps, hold -7.3 ps, 32 slew pins at the slow corner). With
-# route_changes at 0 (below) the step extracts the routed wires, reads them for
-# both corners and repairs setup by threshold-voltage swaps alone, which need
-# no new wires. With route_changes at 1 it
-#   1. extracts the routed wires and reads them for both corners,
-#   2. repairs slew and capacitance, then setup, then hold,
-#   3. places only the new, resized and moved cells (all others LOCKED),
-#   4. destroys the wires of every net whose pins changed or moved, and of the
-#      nets of the cells beside them (a pin that the router can no longer reach
-#      stops an ECO route with DRT-1231), and
-#   5. routes those nets again, globally and in detail.
-# The nets, cells and slacks before and after go to reports/5_3_route_eco.rpt.
+# before the fillers go in. Placement and global-route estimates leave misses
+# that only the extracted wires show. The step extracts the routed wires, reads
+# them for both corners, swaps threshold-voltage flavours for setup, then
+# repairs slew, setup and hold with new or resized cells, places only those and
+# routes again. With route_changes at 0 it stops after the swaps, which need no
+# new wires. The cells, nets and endpoint slacks before and after go to
+# reports/5_3_route_eco.rpt.
 
 namespace eval tls_eco {
     variable setup_margin 5
-    variable hold_margin  4
+    # Hold inside a block reads 4 to 6 ps worse in flat timing of a top than
+    # in the block alone, so the ECO leaves 6 ps at both corners.
+    variable hold_margin  6
     variable slew_margin  10
     variable cap_margin   10
-    # Nets of cells whose outline is this close to a changed cell are routed
-    # again as well (um).
-    variable neighbour_gap 0.3
     # A clock leaf net whose farthest sink lies further than this from its
     # driver gets a buffer halfway to its far sinks (um). In run R7 the one
     # leaf at 147 um broke the 60 ps clock slew limit at TT; the next longest,
     # 105 um, met it.
     variable clock_reach  120
     variable clock_buffer BUFx12_ASAP7_75t_L
-    # 0: threshold-voltage swaps only, which keep every cell's outline and
-    # pins, so no wire changes. 1: the whole repair with new cells and
-    # routing again, with pin access computed ahead of the detailed route.
-    # Trial E8 of 1 on run R9's database stopped 23 minutes into the first
-    # pass of its detailed route with DRT-1231 on an untouched flop's SE pin.
-    variable route_changes 0
+    variable route_changes 1
     variable max_vt_passes 8
 }
 
@@ -107,13 +94,16 @@ proc tls_eco::slacks {tag} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
 
-# Endpoints below zero at any corner, setup and hold, with their slacks
+# Endpoints below the repair margins at any corner, setup and hold
 proc tls_eco::failing_endpoints {} {
+    variable setup_margin
+    variable hold_margin
     set ends [dict create]
     foreach corner $::env(CORNERS) {
         foreach side {max min} {
+            set margin [expr {$side eq "max" ? $setup_margin : $hold_margin}]
             foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 10000 \
-                              -endpoint_path_count 1 -slack_max 0] {
+                              -endpoint_path_count 1 -slack_max $margin] {
                 dict set ends [get_full_name [get_property $path endpoint]] $corner,$side 1
             }
         }
@@ -139,7 +129,7 @@ proc tls_eco::endpoint_slacks {endpoints} {
     return $slacks
 }
 
-# The failing endpoints of the first extraction, before and after the repair
+# The endpoints below the margins at the first extraction, before and after
 proc tls_eco::endpoint_table {} {
     variable failing
     variable slacks_before
@@ -150,7 +140,7 @@ proc tls_eco::endpoint_table {} {
             lappend columns $corner,$side
         }
     }
-    note "-- endpoints below zero before repair, slack in ps before -> after ([join $columns {, }])"
+    note "-- endpoints below the margins before repair, slack in ps before -> after ([join $columns {, }])"
     foreach name $failing {
         set cells {}
         foreach column $columns {
@@ -253,7 +243,8 @@ tls_eco::slacks before
 lassign [tls_eco::snapshot] tls_eco::cells_before tls_eco::nets_before
 set tls_eco::failing [tls_eco::failing_endpoints]
 set tls_eco::slacks_before [tls_eco::endpoint_slacks $tls_eco::failing]
-tls_eco::note "ECO endpoints below zero before repair: [llength $tls_eco::failing]"
+tls_eco::note [format "ECO endpoints below the margins (setup %.0f ps, hold %.0f ps) before repair: %d" \
+                   $tls_eco::setup_margin $tls_eco::hold_margin [llength $tls_eco::failing]]
 
 # ------------------------------------------------------------------------------
 # 2a. Repair without wire changes
@@ -280,7 +271,6 @@ proc tls_eco::check_footprints {cells_before} {
             utl::error FLW 983 "The route ECO changed $name from $old to [$master getName], not a flavour swap."
         }
         incr swaps
-        note "ECO cell $name $old -> [$master getName]"
     }
     note "ECO threshold-voltage swaps: $swaps"
 }
@@ -314,7 +304,9 @@ proc tls_eco::vt_upgrade {corner} {
         dict for {name twin} $candidates {
             set master [$db findMaster $twin]
             if {$master eq "NULL"} { continue }
-            [$block findInst $name] swapMaster $master
+            set inst [$block findInst $name]
+            note "ECO cell $name [[$inst getMaster] getName] -> $twin"
+            $inst swapMaster $master
             incr count
         }
         note [format "VT pass %d: %d endpoints below %.1f ps at %s, %d cells swapped" \
@@ -335,15 +327,16 @@ if {!$tls_eco::route_changes} {
 }
 
 # The resizer estimates the nets that it makes from placement; every other
-# net keeps its extracted wires, read again after the estimate. The clock
-# leaves are split in between: once the wires are read again, insert_buffer
-# stops with EST-0104 (inconsistent parasitics state).
+# net keeps its extracted wires, read again after the estimate. The swaps come
+# first and the clock leaves are split in between, since a swap or an
+# insert_buffer once the wires are read again makes the resizer stop with
+# EST-0104 (inconsistent parasitics state).
+tls_eco::vt_upgrade slow
 estimate_parasitics -placement
 tls_eco::split_far_clock_leaves
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_3_route_eco_before.spef
 }
-tls_eco::vt_upgrade slow
 
 # ------------------------------------------------------------------------------
 # 2. Repair
@@ -362,8 +355,6 @@ global_connect
 # ------------------------------------------------------------------------------
 # 3. Place only what changed
 # ------------------------------------------------------------------------------
-
-lassign [tls_eco::snapshot] tls_eco::cells_repaired tls_eco::nets_repaired
 
 set tls_eco::locked {}
 foreach inst [$tls_eco::block getInsts] {
@@ -422,43 +413,6 @@ dict for {name pins} $tls_eco::nets_after {
     }
 }
 
-# Cells by row and by 5 um column, for the neighbours of the changed cells.
-set tls_eco::grid [dict create]
-foreach inst [$tls_eco::block getInsts] {
-    set box [$inst getBBox]
-    set key "[$box yMin],[expr {[$box xMin] / 5000}]"
-    dict lappend tls_eco::grid $key $inst
-}
-set tls_eco::gap [expr {round($tls_eco::neighbour_gap * [$tls_eco::block getDbUnitsPerMicron])}]
-set tls_eco::neighbours 0
-foreach name $tls_eco::changed {
-    set inst [$tls_eco::block findInst $name]
-    set box  [$inst getBBox]
-    set x0 [expr {[$box xMin] - $tls_eco::gap}]
-    set x1 [expr {[$box xMax] + $tls_eco::gap}]
-    set around [list $inst]
-    foreach y [list [$box yMin]] {
-        for {set column [expr {$x0 / 5000 - 1}]} {$column <= $x1 / 5000} {incr column} {
-            if {![dict exists $tls_eco::grid "$y,$column"]} { continue }
-            foreach other [dict get $tls_eco::grid "$y,$column"] {
-                set obox [$other getBBox]
-                if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1} {
-                    lappend around $other
-                }
-            }
-        }
-    }
-    foreach cell $around {
-        foreach iterm [$cell getITerms] {
-            set net [$iterm getNet]
-            if {[tls_eco::signal_net $net] && ![dict exists $tls_eco::reroute [$net getName]]} {
-                dict set tls_eco::reroute [$net getName] 1
-                if {$cell ne $inst} { incr tls_eco::neighbours }
-            }
-        }
-    }
-}
-
 tls_eco::note "ECO cells: $tls_eco::new_cells new, $tls_eco::resized resized, $tls_eco::moved moved, $tls_eco::removed removed"
 foreach name $tls_eco::changed {
     set after [dict get $tls_eco::cells_after $name]
@@ -471,7 +425,7 @@ dict for {name sig} $tls_eco::cells_before {
         tls_eco::note "ECO cell $name [lindex $sig 0] removed"
     }
 }
-tls_eco::note "ECO nets to route again: [dict size $tls_eco::reroute] ($tls_eco::neighbours beside changed cells)"
+tls_eco::note "ECO nets with changed pins: [dict size $tls_eco::reroute]"
 
 # Without a new, resized, moved or removed cell every wire still holds, and the
 # router is not run.
@@ -487,35 +441,51 @@ if {[llength $tls_eco::changed] == 0 && $tls_eco::removed == 0} {
 # 5. Route again
 # ------------------------------------------------------------------------------
 
+# Changed nets globally
 set tls_eco::destroyed 0
 foreach name [dict keys $tls_eco::reroute] {
     set net [$tls_eco::block findNet $name]
-    if {$net eq "NULL"} { continue }
-    if {[$net isSpecial]} { continue }
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr tls_eco::destroyed
     }
 }
-tls_eco::note "ECO wires destroyed: $tls_eco::destroyed"
-
-# The global router routes only the nets without wires, that is the ones
-# destroyed above, and writes their guides for the detailed router.
+tls_eco::note "ECO wires destroyed ahead of global routing: $tls_eco::destroyed"
 global_route -congestion_iterations 30 -verbose
 
-# Access points are computed once here and kept by the router: computed by
-# the router itself beside the old wires, an untouched pin had none and the
-# route stopped with DRT-1231.
-pin_access
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt -droute_end_iter 64 \
+# The detailed router starts again from the guides of every net. Routing the
+# changed nets beside the old wires swept the whole die at the cost of a full
+# pass and stopped with DRT-1231 on an untouched pin (trial E8), while a route
+# from the kept guides is the main route's own step with the same bound.
+set tls_eco::destroyed 0
+foreach net [$tls_eco::block getNets] {
+    if {[$net isSpecial] || ![tls_eco::signal_net $net]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr tls_eco::destroyed
+    }
+}
+tls_eco::note "ECO wires destroyed ahead of detailed routing: $tls_eco::destroyed"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt \
                -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-               -no_pin_access -verbose 1
+               -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+set tls_eco::violations [drt::detailed_route_num_drvs]
+tls_eco::note "ECO detailed route: $tls_eco::violations violations"
+if {$tls_eco::violations > 0} {
+    utl::error FLW 984 "The route ECO's detailed route ended with $tls_eco::violations violations."
+}
 if {![design_is_routed]} {
     utl::error FLW 981 "The route ECO left unrouted nets."
 }
-
 write_db $::env(RESULTS_DIR)/5_3_route_eco.odb
+
+# Setup again on the new wires, by swaps that keep them
 tls_eco::extract after $::env(RESULTS_DIR)/5_3_route_eco.odb
+tls_eco::slacks routed
+tls_eco::vt_upgrade slow
 tls_eco::slacks after
 tls_eco::endpoint_table
