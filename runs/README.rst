@@ -134,6 +134,10 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
    REL   release run on R12's         ``signoff run --release`` on 627d568 (R12's      ``closure_r11.rst``
          build                        flow with its views committed): SIGNOFF PASS,
                                       30 passed
+   E9    route ECO trial on R12's     repair with new cells (11 buffers), every net    ``route_eco_trials.rst``
+         routed database              routed again from the kept global routes: 0
+                                      violations in 49 min, setup +7.4 ps and hold
+                                      +6.7 ps in the flow's extraction
    V1    hand-off views of R9         ``make views`` on R9's database; the Liberty     ``views_r9.rst``
                                       views time every port within 0.2 ps of the flat
                                       design at SS and FF

@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------------------
-.. route_eco_trials.rst    repair trials on the routed database of run R7
+.. route_eco_trials.rst    repair trials on routed databases
 .. ------------------------------------------------------------------------------
 
 =================
@@ -107,3 +107,47 @@ attacked before routing instead (run R11).
 Not tried: the global router's incremental mode on a database whose guides the detailed router
 had written back (``-save_guide_updates``), and destroying the wires of the nets on pins that
 report DRT-1231 and routing again.
+
+Trial E9 ran the repair with new cells on run R12's detailed-routed database (commit b36c73b)
+with the script of the ECO stage that ``make signoff`` now runs, at 12 threads on an otherwise
+idle machine. It differs from E8 in its route. The nets whose pins changed get their wires
+removed and are routed globally, and then the wires of every signal net are removed, so that the
+detailed router routes the whole design again from the global routes that the database keeps,
+with the main route's settings. No old wire then needs a new access point, and the router works
+as in the main route. The first attempt stopped at once with EST-0104 (inconsistent parasitics
+state) in ``repair_design``, because the threshold-voltage swaps had been made after the
+extracted wires were read over the placement estimate. The swaps now come before the estimate.
+
+.. code-block:: text
+
+   ECO endpoints below the margins (setup 5 ps, hold 6 ps) before repair: 10
+   VT pass 1: 7 endpoints below 5.0 ps at slow, 58 cells swapped
+   [INFO RSZ-0038] Inserted 8 buffers in 4 nets.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   ECO cells: 11 new, 0 resized, 0 moved, 0 removed
+   ECO nets with changed pins: 18
+   [INFO GRT-0014] Routed nets: 18
+   ECO wires destroyed ahead of detailed routing: 73204
+   ECO detailed route: 0 violations
+
+The flow's own extraction of the wires before and after the ECO reads as follows.
+
+.. table::
+
+   ======================================= =============== ===============
+   Figure (flow extraction, SS and FF)     Before (R12)    After (E9)
+   ======================================= =============== ===============
+   Worst setup slack                       -15.1 ps        +7.4 ps
+   Setup TNS                               -28.4 ps        0
+   Worst hold slack                        +4.0 ps         +6.7 ps
+   Endpoints below 5 ps setup, 6 ps hold   10              0
+   New cells                               0               11
+   Router violations                       0               0
+   Fill step time, peak memory             103 s, 2.6 GB   2,922 s, 31.4 GB
+   ======================================= =============== ===============
+
+The detailed route took five passes and about 45 minutes, as the main route of R12 did. The
+setup slack of +7.4 ps is 4 ps below R12's sign-off figure after its swaps alone (+11.4 ps);
+the new route moved the worst path to another endpoint, and the second pass of swaps found none
+below its 5 ps margin. E9 was not taken to sign-off; run R13 judges the same script from a clean
+checkout.
