@@ -97,7 +97,7 @@ clock-report:
 	    for mode in func shift; do \
 	        spef=$(SIGNOFF_OUT)/parasitics/$${pair##*:}.spef; \
 	        if [ ! -f "$$spef" ]; then spef=$(FLOW_RESULTS)/6_final.spef; fi; \
-	        CLOCK_DB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+	        CLOCK_DB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SPEF=$$spef \
 	        CLOCK_SDC=constraints/tls_record_engine.$$mode.sdc \
 	        CLOCK_REPORT=$(REPORTS)/clock_tree_$${mode}_$$corner.txt \
 	            openroad -exit -no_init scripts/clock_tree_report.tcl > $(REPORTS)/clock_tree_$${mode}_$$corner.log 2>&1; \

@@ -380,16 +380,16 @@ below.
    ====== ====== ================ =========== =======================================
    func   SS     616              0           -0.42 ps, ``seg_tdata[31]`` hold
    func   FF     616              0           +0.44 ps, ``seg_tdata[31]`` setup
-   shift  SS     192              0           +0.16 ps, ``pay_tready`` setup
-   shift  FF     192              0           +0.10 ps, ``apb_prdata[18]`` setup
+   shift  SS     634              0           -0.42 ps, ``seg_tdata[31]`` hold
+   shift  FF     634              0           +0.43 ps, ``seg_tdata[31]`` setup
    ====== ====== ================ =========== =======================================
 
-In the shift mode the timing engine passes no rising clock edge through a clock gate whose test
-input is held at 1, so the registers behind the gates are timed neither in the flat design nor in
-the views. The shift views therefore have no arcs at 221 ports, which the check leaves out as
-untimed on both sides. These are ``pay_tdata``, ``pay_tkeep``, ``pay_tuser``, ``pay_tlast``,
-``desc_data``, ``seg_tdata``, ``seg_tuser``, ``seg_tlast``, seven bits of ``seg_tkeep``,
-``scan_in[2]``, ``scan_in[5]`` to ``scan_in[7]`` and ``scan_out[1]`` to ``scan_out[7]``.
+In the shift mode the timing engine passes no clock edge through a clock gate whose test input
+is held at 1, which would leave every register behind a gate untimed. The gate passes the clock
+over its ``CLK`` to ``GCLK`` arc whatever its enable, so the shift views, the flat side of the
+check and the clock report hold that input at 0 in their own sessions
+(``scripts/open_clock_gates.tcl``). The sign-off run and the hand-off SDC are unchanged. A top
+that times the block flat in the shift mode with OpenSTA needs the same setting.
 
 The check was seen to fail on a bad input in each mode. ``make views-check-fault`` builds the
 timing writer's own models, which count the SDC's driving cells into every arc, and passes only
@@ -437,9 +437,8 @@ The weaknesses below are known and stay as they are.
 * Five mutants of the RTL survive the testbench. None of them changes the behaviour at the
   ports: three change no reachable state, and two change only timing of the command crossing
   that the specification leaves free.
-* The clock report cannot see the registers behind clock gates in the shift mode, where the
-  timing engine passes no rising edge through a gate held open. For the same reason the shift
-  views have no arcs at the 221 ports listed in section 11.
+* OpenSTA passes no clock edge through a clock gate whose test input is held at 1. The shift
+  views and the clock report therefore hold that input at 0 in their own sessions (section 11).
 * The flow's own final report reads a grid drop of 26%. It uses a vectorless power estimate at
   SS, which gives the standard cells 265 mW against 27.2 mW with the workload. The figures of
   section 10 are those of sign-off.

@@ -159,13 +159,13 @@ views:
 	    VIEWS_SDC=constraints/tls_record_engine.func.sdc VIEWS_OUT=$(VIEWS)/tls_record_engine_func.sdc)
 	$(call view_step,sdc_shift,VIEWS_STEP=constraints VIEWS_MODE=shift \
 	    VIEWS_SDC=constraints/tls_record_engine.shift.sdc VIEWS_OUT=$(VIEWS)/tls_record_engine_shift.sdc)
-	$(call view_step,liberty_ss,VIEWS_STEP=liberty VIEWS_CORNER=SS \
+	$(call view_step,liberty_ss,VIEWS_STEP=liberty VIEWS_MODE=func VIEWS_CORNER=SS \
 	    VIEWS_SDC=$(VIEWS)/tls_record_engine_func.sdc VIEWS_OUT=$(VIEWS)/tls_record_engine_ss.lib)
-	$(call view_step,liberty_ff,VIEWS_STEP=liberty VIEWS_CORNER=FF \
+	$(call view_step,liberty_ff,VIEWS_STEP=liberty VIEWS_MODE=func VIEWS_CORNER=FF \
 	    VIEWS_SDC=$(VIEWS)/tls_record_engine_func.sdc VIEWS_OUT=$(VIEWS)/tls_record_engine_ff.lib)
-	$(call view_step,liberty_shift_ss,VIEWS_STEP=liberty VIEWS_CORNER=SS \
+	$(call view_step,liberty_shift_ss,VIEWS_STEP=liberty VIEWS_MODE=shift VIEWS_CORNER=SS \
 	    VIEWS_SDC=$(VIEWS)/tls_record_engine_shift.sdc VIEWS_OUT=$(VIEWS)/tls_record_engine_shift_ss.lib)
-	$(call view_step,liberty_shift_ff,VIEWS_STEP=liberty VIEWS_CORNER=FF \
+	$(call view_step,liberty_shift_ff,VIEWS_STEP=liberty VIEWS_MODE=shift VIEWS_CORNER=FF \
 	    VIEWS_SDC=$(VIEWS)/tls_record_engine_shift.sdc VIEWS_OUT=$(VIEWS)/tls_record_engine_shift_ff.lib)
 	@ls -l $(VIEWS)
 

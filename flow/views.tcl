@@ -158,6 +158,9 @@ if {$step eq "liberty"} {
     read_corner_libs $corner
     read_db [need VIEWS_ODB]
     read_sdc $model_sdc
+    if {[need VIEWS_MODE] eq "shift"} {
+        source [file join [file dirname [info script]] .. scripts open_clock_gates.tcl]
+    }
     read_spef [need VIEWS_SPEF_$corner]
 
     sta::set_analysis_type_cmd on_chip_variation

@@ -2,10 +2,10 @@
 # clock_tree_report.tcl    insertion delay, skew and clock slew per corner
 # ------------------------------------------------------------------------------
 
-# Environment: CLOCK_DB (database), CLOCK_CORNER (slow or fast), CLOCK_SDC
-# (mode constraints), CLOCK_SPEF (optional; without it the parasitics are
-# estimated from placement) and CLOCK_REPORT (output file).
-foreach name {CLOCK_DB CLOCK_CORNER CLOCK_SDC CLOCK_REPORT} {
+# Environment: CLOCK_DB (database), CLOCK_CORNER (slow or fast), CLOCK_MODE
+# (func or shift), CLOCK_SDC (mode constraints), CLOCK_SPEF (optional; without
+# it the parasitics are estimated from placement) and CLOCK_REPORT (output file).
+foreach name {CLOCK_DB CLOCK_CORNER CLOCK_MODE CLOCK_SDC CLOCK_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL clock_tree_report: $name is not set"
         exit 1
@@ -29,6 +29,9 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
+if {$::env(CLOCK_MODE) eq "shift"} {
+    source [file join [file dirname [info script]] open_clock_gates.tcl]
+}
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {

@@ -209,7 +209,7 @@ def fmt(value):
 def corner_check(corner, args, sdc_text, pins_file, verilog, work):
     flat_out = os.path.join(work, f"flat_{corner}.tsv")
     seconds = run(["openroad", "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", FLAT_TCL],
-                  {"CHECK_CORNER": corner, "CHECK_ODB": args.odb, "CHECK_SDC": args.sdc,
+                  {"CHECK_CORNER": corner, "CHECK_MODE": args.mode, "CHECK_ODB": args.odb, "CHECK_SDC": args.sdc,
                    "CHECK_SPEF": args.spef[corner], "CHECK_PINS": pins_file, "CHECK_OUT": flat_out},
                   os.path.join(work, f"flat_{corner}.log"), FLAT_TIMEOUT)
     flat, arrivals = read_slacks(flat_out)

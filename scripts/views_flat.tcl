@@ -2,9 +2,9 @@
 # views_flat.tcl    port slacks of the flat final design, one corner
 # ------------------------------------------------------------------------------
 
-# Environment: CHECK_CORNER (SS or FF), CHECK_ODB, CHECK_SDC, CHECK_SPEF,
-# CHECK_PINS (reference pins, one a line) and CHECK_OUT.
-foreach name {CHECK_CORNER CHECK_ODB CHECK_SDC CHECK_SPEF CHECK_PINS CHECK_OUT} {
+# Environment: CHECK_CORNER (SS or FF), CHECK_MODE (func or shift), CHECK_ODB,
+# CHECK_SDC, CHECK_SPEF, CHECK_PINS (reference pins, one a line) and CHECK_OUT.
+foreach name {CHECK_CORNER CHECK_MODE CHECK_ODB CHECK_SDC CHECK_SPEF CHECK_PINS CHECK_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL views_flat: $name is not set"
         exit 1
@@ -32,6 +32,9 @@ read_liberty $lib_dir/fakeram_256x128.lib
 
 read_db $::env(CHECK_ODB)
 read_sdc $::env(CHECK_SDC)
+if {$::env(CHECK_MODE) eq "shift"} {
+    source [file join [file dirname [info script]] open_clock_gates.tcl]
+}
 
 # The parasitics are read after the constraints, so that the port loads are in
 # the reduced nets.

@@ -119,11 +119,11 @@ section 6); mutant 5 is proved silent, 29 and 30 are argued from the grant logic
 session set up on a key handle that was never installed is accepted. `packet_count` is not
 checked against the layout for a valid session. The flow generator must split a piece's last
 beat where it would complete two plaintext east beats, and a type byte alone on lane 0 after a
-segment's last beat is timed from the beat before it (specification section 7). The clock
-report cannot see the registers behind clock gates in shift mode, where OpenSTA passes no rising
-edge through a gate held open. For the same reason the shift-mode Liberty views have no arcs at
-the 221 ports whose registers lie behind a gate, among them `scan_in[2]`, `scan_in[5]` to
-`scan_in[7]` and `scan_out[1]` to `scan_out[7]`. The flow's own final report reads a 26% grid
+segment's last beat is timed from the beat before it (specification section 7). OpenSTA passes no
+clock edge through a clock gate whose test input is held at 1, so in shift mode the clock report,
+the shift-mode Liberty views and their check hold that input at 0 in their own sessions
+(`scripts/open_clock_gates.tcl`); the gate passes the clock over the same arc either way, but a
+top that times the block flat in shift mode with OpenSTA needs the same setting. The flow's own final report reads a 26% grid
 drop, against sign-off's figures under 2%; it uses a vectorless power estimate at the slow corner, which gives
 the standard cells 265 mW against 27.2 mW with the workload's activity (`runs/ir_trace.rst`).
 Figures that rest on the typical-only SRAM model are estimates (sign-off notes the SRAM paths,
