@@ -27,3 +27,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
 }
 utl::info FLW 942 "[llength $::tls_sram_clocks] SRAM clock pins held out of the tree."
+
+# ------------------------------------------------------------------------------
+# Clock gate clones
+# ------------------------------------------------------------------------------
+
+# A trial, off by default (flow/clock_gates.tcl).
+if {[info exists ::env(CLOCK_GATE_CLONES)] && $::env(CLOCK_GATE_CLONES) ni {"" 0}} {
+    source $::env(TLS_FLOW_DIR)/clock_gates.tcl
+}
