@@ -134,6 +134,12 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
    REL   release run on R12's         ``signoff run --release`` on 627d568 (R12's      ``closure_r11.rst``
          build                        flow with its views committed): SIGNOFF PASS,
                                       30 passed
+   G0-G4 tree stage of R12's          clock gates cloned per sink cluster or moved     ``clock_gates_trial.rst``
+         placement, trial, three      before the tree (``CLOCK_GATE_CLONES``, off by
+         threads                      default). Clones at 60 um gave a mean insertion
+                                      of 409.3 ps at SS against 410.0, 40 delay
+                                      buffers against 20, 11% more clock power at TT
+                                      and 779 fewer hold buffers. Not adopted
    V1    hand-off views of R9         ``make views`` on R9's database; the Liberty     ``views_r9.rst``
                                       views time every port within 0.2 ps of the flat
                                       design at SS and FF

@@ -105,19 +105,84 @@ figure "skew 99th - 1st pct" [format %.1f [expr {[lindex $late [expr {int(0.99 *
                                                  - [lindex $late [expr {int(0.01 * ($count - 1))}]]}]]
 figure "late - early mean" [format %.1f [expr {($total_late - $total_early) / $count}]]
 
-# Clock gate inputs, the end of the gate tree
-set gate_arrivals {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gate_arrivals [get_property [get_pins [[$inst findITerm CLK] getName]] arrival_max_rise]
-    }
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+proc arrival {iterm} {
+    return [get_property [get_pins [$iterm getName]] arrival_max_rise]
 }
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Mean register arrival below a gate, through buffers and inverters
+proc gated_mean {net} {
+    set total 0.0
+    set count 0
+    set nets  [list $net]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            } elseif {[[$inst getMaster] isSequential]} {
+                set total [expr {$total + [arrival $iterm]}]
+                incr count
+            }
+        }
+    }
+    return [expr {$count ? $total / $count : ""}]
+}
+
+proc spread {name values} {
+    set values [lsort -real $values]
+    figure "$name min" [format %.1f [lindex $values 0]]
+    figure "$name mean" [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    figure "$name max" [format %.1f [lindex $values end]]
+}
+
+# The gate tree's leaf is the net ahead of the balance stages
+# (clock_balance_*) that the flow puts in front of a gate.
+set leaf_arrivals {}
+set gate_arrivals {}
+set below_gates   {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set top       $clock_pin
+    while {[set driver [net_driver [$top getNet]]] ne "" && [string match clock_balance_* [[$driver getInst] getName]]} {
+        set top [[$driver getInst] findITerm A]
+    }
+    set mean [gated_mean [[$inst findITerm GCLK] getNet]]
+    if {$mean eq ""} {
+        continue
+    }
+    lappend leaf_arrivals [arrival $top]
+    lappend gate_arrivals [arrival $clock_pin]
+    lappend below_gates   [expr {$mean - [arrival $clock_pin]}]
+}
+figure "clock gates with registers" [llength $gate_arrivals]
 if {[llength $gate_arrivals]} {
-    set gate_arrivals [lsort -real $gate_arrivals]
-    figure "clock gates" [llength $gate_arrivals]
-    figure "gate CLK arrival min" [format %.1f [lindex $gate_arrivals 0]]
-    figure "gate CLK arrival mean" [format %.1f [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]]
-    figure "gate CLK arrival max" [format %.1f [lindex $gate_arrivals end]]
+    spread "gate tree leaf arrival" $leaf_arrivals
+    spread "gate CLK arrival" $gate_arrivals
+    spread "gate CLK to registers" $below_gates
 }
 
 # ------------------------------------------------------------------------------
