@@ -13,11 +13,11 @@ TLS Record Engine Integration Notes
 The flow generator abuts its west edge, the segmenter sits across a channel on its east edge, and
 APB, clocks, resets and test ports enter on the south edge. The north edge has no pins. The block
 contains seven ``fakeram_256x128`` SRAMs in one row along its north edge. It is signed off: run
-R12 (commit b36c73b), ``make signoff`` from a clean checkout, printed SIGNOFF PASS.
+R13 (commit bc7bad1), ``make signoff`` from a clean checkout, printed SIGNOFF PASS.
 
 Values that the flow scripts and constraints set are given as design values. Figures measured on
-a run are kept in tables of their own, and every one of them comes from run R12 (commit
-b36c73b). The tables of pin positions, supply pins, wire length and scan chains are written by
+a run are kept in tables of their own, and every one of them comes from run R13 (commit
+bc7bad1). The tables of pin positions, supply pins, wire length and scan chains are written by
 ``make integration-tables`` from the run's final database, its chain file and its sign-off
 report, and are given here as written.
 
@@ -29,12 +29,12 @@ its long side west to east, and the die adds a margin of 2 um on every side (spe
 section 10). The specification's outline limit is a die area of at most 37,600 um². The die has
 its origin at its south-west corner, and the edges named here are those of the block in R0.
 
-The outline of run R12 (commit b36c73b), from its sign-off run, is given below.
+The outline of run R13 (commit bc7bad1), from its sign-off run, is given below.
 
 .. table::
 
    ================= ============================== ==========================================
-   Figure            R12                            Note
+   Figure            R13                            Note
    ================= ============================== ==========================================
    die               235.495 x 158.338 um           37,287.8 um², 312 um² under the limit
    core              231.390 x 154.170 um           35,673.4 um²
@@ -66,7 +66,7 @@ in the functional mode, because each chain output is gated with ``scan_en``.
 3.1 Pin positions
 -----------------
 
-The tables below give the pin centres along each edge in run R12 (commit b36c73b), read from
+The tables below give the pin centres along each edge in run R13 (commit bc7bad1), read from
 its final database. The layer is that of the group's first pin. West and east positions are y,
 south positions are x, in um from the die origin.
 
@@ -145,7 +145,7 @@ one of them. The design values of the grid are listed below.
    M9    south-north 1.6 um    21.6 um      supply pins, paired as on M8
    ===== =========== ========= ============ =========================================
 
-The supply pins and M8 straps of run R12 (commit b36c73b), read from the special wires of its
+The supply pins and M8 straps of run R13 (commit bc7bad1), read from the special wires of its
 final database, are given below, with the index k counting from 0.
 
 .. table::
@@ -167,7 +167,7 @@ mesh. The top must keep its own wiring off M1 to M8 over the whole die and use M
 only for supply straps that land on the block's supply pins. Signal pins are reached from outside
 the die edge on their own layers.
 
-The wire length by layer of run R12 (commit b36c73b) is listed below. It is taken from the
+The wire length by layer of run R13 (commit bc7bad1) is listed below. It is taken from the
 routing figures of the run's sign-off report, which count the routed wires of the signal nets,
 the clock nets among them, and not the supply straps, so M8 and M9 hold none. The sign-off
 figure is used rather than a second count from the database, because it is the one that the run
@@ -178,7 +178,7 @@ recorded and that earlier runs give.
    ======= ========= ========= ========= ========= ======== ======== ======== ======== =========
    Layer   M1        M2        M3        M4        M5       M6       M7       M8, M9   All
    ======= ========= ========= ========= ========= ======== ======== ======== ======== =========
-   um      11,950    116,303   203,569   107,974   53,577   72,135   10,087   0        575,594
+   um      11,970    116,350   203,578   107,983   53,687   72,093   10,016   0        575,677
    ======= ========= ========= ========= ========= ======== ======== ======== ======== =========
 
 6. Clocks
@@ -192,7 +192,8 @@ below, so that the neighbours' registers are clocked together with the block's. 
 contain the insertion delay in their arcs (section 11), so a top timed with them must not add it
 again.
 
-The clock report of run R12 (commit b36c73b) gives the figures below for the functional mode.
+The clock report of run R13 (commit bc7bad1) gives the figures below for the functional mode,
+and the same for the shift mode.
 They are late arrivals with the 5% late derate, over every register and SRAM clock pin. The last
 column gives the largest distance of a port register's arrival from the mean.
 
@@ -201,16 +202,15 @@ column gives the largest distance of a port register's arrival from the mean.
    ============ ====== ============== =============== ============== ======== ==============
    Clock        Corner Insertion min  Insertion mean  Insertion max  Skew     Port registers
    ============ ====== ============== =============== ============== ======== ==============
-   ``clk``      SS     345.9 ps       387.0 ps        421.1 ps       75.2 ps  11.8 ps
-   ``clk``      FF     202.6 ps       236.6 ps        260.7 ps       58.1 ps  6.5 ps
-   ``apb_pclk`` SS     161.5 ps       173.2 ps        189.0 ps       27.4 ps  11.4 ps
-   ``apb_pclk`` FF     97.3 ps        109.9 ps        125.0 ps       27.7 ps  12.2 ps
+   ``clk``      SS     347.8 ps       387.6 ps        422.3 ps       74.5 ps  13.1 ps
+   ``clk``      FF     204.4 ps       237.0 ps        259.8 ps       55.4 ps  6.5 ps
+   ``apb_pclk`` SS     163.6 ps       173.3 ps        189.7 ps       26.1 ps  9.4 ps
+   ``apb_pclk`` FF     98.8 ps        109.9 ps        125.9 ps       27.0 ps  10.8 ps
    ============ ====== ============== =============== ============== ======== ==============
 
-The worst slew in the clock trees was 101.8 ps at SS, at a buffer input, and sign-off read at
-most 51.8 ps at a register clock pin at TT against the specification's 60 ps. ``clk`` reaches
-10,494 clock pins (10,487 flops and 7 SRAMs) and ``apb_pclk`` 363. In the shift mode the report
-reaches only part of the ``clk`` pins (section 12), so only the functional figures are given.
+The worst slew in the clock trees was 102.6 ps at SS, at a buffer input, and sign-off read at
+most 50.6 ps at a register clock pin at TT against the specification's 60 ps. ``clk`` reaches
+10,494 clock pins (10,487 flops and 7 SRAMs) and ``apb_pclk`` 363 in both modes.
 
 7. Port Budgets
 ===============
@@ -301,8 +301,8 @@ gate is open and the SRAM chip enables are held off (specification, section 2.3)
 shift simulation holds both resets high, and the test controller should do the same. The shift
 budgets are those of section 7 at the 10 ns period, 4,000 ps in and 4,500 ps out.
 
-The chains of run R12 (commit b36c73b), from the chain file that its clock tree step wrote, are
-listed below. The scan shift simulation shifted every chain end to end on R12's final netlist.
+The chains of run R13 (commit bc7bad1), from the chain file that its clock tree step wrote, are
+listed below. The scan shift simulation shifted every chain end to end on R13's final netlist.
 
 .. table::
 
@@ -322,12 +322,12 @@ drop is computed with ideal sources at its M9 supply pins, so the chip's grid dr
 pins adds to it. If the 3% is to hold at the block's cells, the chip's grid may drop at most the
 rest at the pins.
 
-The figures of run R12 (commit b36c73b), from its sign-off run, are listed below.
+The figures of run R13 (commit bc7bad1), from its sign-off run, are listed below.
 
 .. table::
 
    =================================== ========================================================
-   Figure                              R12
+   Figure                              R13
    =================================== ========================================================
    power, workload                     74.9 mW
    of which SRAMs                      47.7 mW
@@ -342,7 +342,8 @@ The figures of run R12 (commit b36c73b), from its sign-off run, are listed below
 
 ``make views`` builds the views below from the final database into ``build/views``; ``make
 signoff`` builds them ahead of the sign-off run. The LEF and the functional Liberty files in
-``views/`` are those of run R12. The shift-mode Liberty files are not yet committed there.
+``views/`` are those of run R13, built by ``make views`` of commit 25e0969 on R13's final
+database.
 
 .. table::
 
@@ -370,8 +371,7 @@ contains the clock's insertion delay. Every library is named after its file, and
 ``make views-check`` places each Liberty view in a wrapper, times it in OpenSTA with its own
 mode's SDC and compares every port's setup and hold slack with the flat design at the same
 corner. A difference over 5 ps, a port timed on one side only or a run that cannot finish fails
-the check. The views built from the final database of run R12 (commit b36c73b) gave the results
-below.
+the check. The views built from the final database of run R13 gave the results below.
 
 .. table::
 
@@ -381,7 +381,7 @@ below.
    func   SS     616              0           -0.42 ps, ``seg_tdata[31]`` hold
    func   FF     616              0           +0.44 ps, ``seg_tdata[31]`` setup
    shift  SS     634              0           -0.42 ps, ``seg_tdata[31]`` hold
-   shift  FF     634              0           +0.43 ps, ``seg_tdata[31]`` setup
+   shift  FF     634              0           +0.44 ps, ``seg_tdata[31]`` setup
    ====== ====== ================ =========== =======================================
 
 In the shift mode the timing engine passes no clock edge through a clock gate whose test input
@@ -393,8 +393,8 @@ that times the block flat in the shift mode with OpenSTA needs the same setting.
 
 The check was seen to fail on a bad input in each mode. ``make views-check-fault`` builds the
 timing writer's own models, which count the SDC's driving cells into every arc, and passes only
-if the check fails on them with status 1. ``VIEWS_FAULT_MODE=shift`` selects the shift mode. On
-the database of run R12 the results were as follows.
+if the check fails on them with status 1. ``VIEWS_FAULT_MODE=shift`` selects the shift mode. The
+functional rows below come from the database of run R12, the shift rows from that of run R13.
 
 .. table::
 
@@ -403,23 +403,26 @@ the database of run R12 the results were as follows.
    ====== ====== ================ =========== =======================================
    func   SS     616              608         +355.6 ps, ``rst_n`` setup
    func   FF     616              602         +218.1 ps, ``rst_n`` setup
-   shift  SS     192              184         +355.6 ps, ``rst_n`` setup
-   shift  FF     192              178         +218.1 ps, ``rst_n`` setup
+   shift  SS     192              185         +355.1 ps, ``rst_n`` setup
+   shift  FF     192              178         +217.7 ps, ``rst_n`` setup
    ====== ====== ================ =========== =======================================
 
-The shift check given the functional views also failed with status 1, at 432 slacks of each
-corner that are timed in one mode only.
+In the shift rows the writer's own models have no arcs at the ports whose registers lie behind
+a clock gate, since they are written with the gates' test input at 1, so 442 further slacks of
+each corner are timed on the flat side only and fail as well. The shift check given the
+functional views also failed with status 1 on R12, at 432 slacks of each corner that are timed
+in one mode only.
 
 12. Caveats
 ===========
 
 The SRAMs have a typical Liberty view only, timed at SS and FF with a 10% derate. Every figure
 that rests on it is an estimate: the timing of the paths into and out of the SRAMs at both
-corners and the SRAM power (47.7 of 74.9 mW in R12). The static drop takes each SRAM at 4 mW, but the
+corners and the SRAM power (47.7 of 74.9 mW in R13). The static drop takes each SRAM at 4 mW, but the
 SRAM power moves the worst drop by less than 0.3 mV.
 
-Run R12 left no check open. Its tightest figures are hold at FF (+4.0 ps, an SI pin and the SRAM
-inputs a few ps above it) and setup at SS (+11.4 ps in the GHASH digit loop), so a top whose
+Run R13 left no check open. Its tightest figures are hold at FF (+6.7 ps, after the route ECO's
+6 ps hold margin) and setup at SS (+7.4 ps in the GHASH digit loop), so a top whose
 clock reaches the block later than the mean insertion delay above, or whose grid drop exceeds
 its share, eats into these first.
 

@@ -12,9 +12,9 @@ TLS Record Engine ``tls_record_engine``
 The TLS record engine encrypts TLS 1.3 application records with AES-128-GCM for 256 interleaved
 sessions and places the records into TCP segments. It is one flat hard macro on the ASAP7 PDK,
 clocked at 1.0 GHz. Plaintext and segment descriptors enter on the west edge, segments leave on
-the east edge, and configuration uses APB on the south edge. Release 1.0 of the engine is commit
-627d568, signed off by run R12 (a clean checkout of b36c73b, whose design and flow it holds) and
-by the release run on 627d568, which printed SIGNOFF PASS.
+the east edge, and configuration uses APB on the south edge. Release 1.1 of the engine is commit
+25e0969, signed off by run R13 (a clean checkout of bc7bad1, whose design and flow it holds) and
+by the release run on 25e0969, which printed SIGNOFF PASS.
 
 A descriptor describes one TCP segment of one session. The engine walks the segment's wire bytes
 in order: bytes of a record that an earlier segment began, then whole records, then the start of
@@ -706,7 +706,7 @@ not run.
 A detailed route of the changed nets alone beside the old wires was tried first (trial E8). It
 swept the whole die at the cost of a full pass and stopped with DRT-1231 (a pin without an
 access point) on a flop that the repair had not touched. The route from the kept global routes
-costs one detailed route (about 40 minutes at 12 threads) and needs no new access to any old
+costs one detailed route (45 minutes at 12 threads in run R13) and needs no new access to any old
 wire. The report lists every swapped, new, resized or moved cell, and every endpoint below the
 margins at the first extraction with its slack before and after.
 

@@ -46,7 +46,7 @@ hold step after global routing, which then brought every endpoint to +12 ps or m
 R7 to R9 give the sign-off figures of the routed design with propagated clocks
 and extracted parasitics, its worst hold slack over all corners, the router markers that
 sign-off judges (R8's came from wires that its ECO's extraction had rewritten), and the cell area
-with hold and tree buffers. ``signoff.csv`` is written by the sign-off command (``--record``) and holds R12's main figures. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
+with hold and tree buffers. ``signoff.csv`` is written by the sign-off command (``--record``) and holds R13's main figures. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
 of 35,561 um².
 
 .. table::
@@ -68,6 +68,7 @@ of 35,561 um².
    T1    global route     +14.7 ps   0         -4 ps  0                         n/a    10,692
    R11   GDS (sign-off)   +6.0 ps    0         -3 ps  0                         0      10,588
    R12   GDS (sign-off)   +11.4 ps   0         +4 ps  0                         0      10,634
+   R13   GDS (sign-off)   +7.4 ps    0         +7 ps  0                         0      10,636
    ===== ================ ========== ========= ====== ========================= ====== ===========
 
 P4 reproduced P3 bit for bit, with equal database checksums from the floorplan on. Global
@@ -144,6 +145,13 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
                                       of 409.3 ps at SS against 410.0, 40 delay
                                       buffers against 20, 11% more clock power at TT
                                       and 779 fewer hold buffers. Not adopted
+   R13   clean checkout to GDS        ``make signoff`` of bc7bad1 with the route ECO's  ``closure_r13.rst``
+                                      repair with new cells (11 buffers, every net
+                                      routed again): SIGNOFF PASS, own checks pass;
+                                      equal to R12 up to the detailed route
+   REL2  release run on R13's         ``signoff run --release`` on 25e0969 (R13's      ``closure_r13.rst``
+         build                        views committed, comparison restored):
+                                      SIGNOFF PASS, 30 passed
    V1    hand-off views of R9         ``make views`` on R9's database; the Liberty     ``views_r9.rst``
                                       views time every port within 0.2 ps of the flat
                                       design at SS and FF

@@ -9,39 +9,39 @@ the south edge. The design holds three AES cores, a 32-bit digit-serial GHASH un
 builder, the context controller with five 256x128 context banks and the key table with two
 256x128 key banks.
 
-![Routed layout of run R12](runs/images/routed_r12.png)
+![Routed layout of run R13](runs/images/routed_r13.png)
 
-Routed layout of run R12: SRAMs (grey boxes) in the north row, and the flops of each unit in its
+Routed layout of run R13: SRAMs (grey boxes) in the north row, and the flops of each unit in its
 colour: AES cores red, GHASH unit blue, record builder green, context controller orange, APB
 registers purple. Gates, buffers and fillers, which flat synthesis and the flow name without a
 unit, are not drawn.
 
 ## Targets and results
 
-The figures below come from run R12, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a
-clean checkout of commit `b36c73b` (`runs/closure_r11.rst`, section 5), its whole sign-off run
-and the project's own checks on its final netlist and database. Timing is at SS (0.63 V, 100 C)
-and FF with 5% OCV, 10% on the SRAMs, 30 ps setup and 8 ps hold uncertainty, propagated clocks
-and extracted parasitics. R12 printed SIGNOFF PASS, and its own checks passed.
+The figures below come from run R13, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a
+clean checkout of commit `bc7bad1` (`runs/closure_r13.rst`), its whole sign-off run and the
+project's own checks on its final netlist and database. Timing is at SS (0.63 V, 100 C) and FF
+with 5% OCV, 10% on the SRAMs, 30 ps setup and 8 ps hold uncertainty, propagated clocks and
+extracted parasitics. R13 printed SIGNOFF PASS, and its own checks passed.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup met at SS | worst setup slack +11.4 ps at SS in func (GHASH digit loop); met in both modes at every corner | sign-off, R12 |
-| Hold at SS and FF | no violation | +17.7 ps at SS, +11.6 ps at TT, +4.0 ps at FF | sign-off, R12 |
-| Slew, load, fanout | Liberty limits (320 ps slew) | met at every pin in both modes and all corners | sign-off, R12 |
-| Clock pin slew | 60 ps at TT | 51.8 ps worst of 10,850 clock pins | sign-off, R12 |
+| Core clock | 1.0 GHz, setup met at SS | worst setup slack +7.4 ps at SS in func (GHASH digit loop); met in both modes at every corner | sign-off, R13 |
+| Hold at SS and FF | no violation | +15.1 ps at SS, +11.5 ps at TT, +6.7 ps at FF | sign-off, R13 |
+| Slew, load, fanout | Liberty limits (320 ps slew) | met at every pin in both modes and all corners | sign-off, R13 |
+| Clock pin slew | 60 ps at TT | 50.6 ps worst of 10,850 clock pins | sign-off, R13 |
 | Block interval within a record | 4.0 cycles | 4.000 cycles | bench run `workload` |
 | Cipher latency, fixed | at most 7 cycles | 5 (minimum 5) in every run without east back-pressure | bench |
 | Tag latency, fixed | at most 15 cycles | 15 (minimum 15) in every run without east back-pressure | bench |
-| Static IR drop | at most 3% per rail | VDD 1.46% (10.2 mV), VSS 1.72% (12.0 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off, R12 |
-| SLVT share | at most 28% of cells | 3.94% | `make slvt-share`, R12 |
-| Starting utilization | 52% | 52.1% (18,601 um2 synthesized with SRAMs / 35,673 um2 core) | `make check-final`, R12 |
-| Outline | 1.5:1, long side west-east; die at most 37,600 um2 | core 231.4 x 154.2 um (1.501), die 235.5 x 158.3 um (37,287.8 um2) | `make check-final` and sign-off, R12 |
-| Size | about 50,000 cells, 7 SRAMs | 61,127 logic cells synthesized (65,195 with buffers and ties), 73,188 placed with tree and hold buffers, 7 SRAMs | sign-off, R12 |
-| Routing, DRC, LVS, antennas | clean | router 0, DRC 0 outside stock-block classes, LVS trace clean; antenna not applicable (no rules in the kit) | sign-off, R12 |
-| Power (workload) | reported | 74.9 mW (SRAMs 47.7 mW) | sign-off, R12 |
-| Clock insertion and skew | reported | clk at SS 346 / 387 / 421 ps (min / mean / max), skew 75 ps; at FF 203 / 237 / 261 ps, skew 58 ps | `make clock-report`, R12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | sign-off, R12 |
+| Static IR drop | at most 3% per rail | VDD 1.46% (10.2 mV), VSS 1.72% (12.0 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off, R13 |
+| SLVT share | at most 28% of cells | 3.94% | `make slvt-share`, R13 |
+| Starting utilization | 52% | 52.1% (18,601 um2 synthesized with SRAMs / 35,673 um2 core) | `make check-final`, R13 |
+| Outline | 1.5:1, long side west-east; die at most 37,600 um2 | core 231.4 x 154.2 um (1.501), die 235.5 x 158.3 um (37,287.8 um2) | `make check-final` and sign-off, R13 |
+| Size | about 50,000 cells, 7 SRAMs | 61,127 logic cells synthesized (65,195 with buffers and ties), 73,199 placed with tree, hold and ECO buffers, 7 SRAMs | sign-off, R13 |
+| Routing, DRC, LVS, antennas | clean | router 0, DRC 0 outside stock-block classes, LVS trace clean; antenna not applicable (no rules in the kit) | sign-off, R13 |
+| Power (workload) | reported | 74.9 mW (SRAMs 47.7 mW) | sign-off, R13 |
+| Clock insertion and skew | reported | clk at SS 348 / 388 / 422 ps (min / mean / max), skew 75 ps; at FF 204 / 237 / 260 ps, skew 55 ps; the same in both modes | `make clock-report`, R13 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | sign-off, R13 |
 
 `AES_CORES` is 3. Synthesis gave 59,101 cells with two cores, 65,641 with three and 72,567 with
 four. Two cores miss the block rate and cannot hold the fixed tag latency on runs of one-beat
@@ -59,9 +59,18 @@ a failing test. One change since: a SESSION_READ result is loaded into `DATA0` t
 the command finishes, with `BUSY`, instead of when the acknowledge arrives, after the `commands`
 run with `apb_pclk` sliding against `clk` read the result while `BUSY` was set (commit `d2506db`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `627d568`. Its design and flow are those of commit `b36c73b`, from whose
+Release 1.1 is commit `25e0969`. Its design and flow are those of commit `bc7bad1`, from whose
+clean checkout run R13's `make signoff` reached the GDS, printed SIGNOFF PASS and passed every
+project check; `25e0969` adds the views of R13 built by its own `make views` (shift-mode timing
+through the clock gates), the views comparison, the clock gate trial's hook (off, shown not to
+change the tree) and documents. The release run, `signoff run signoff/tls_record_engine.toml
+--release` on `25e0969` with R13's build, printed SIGNOFF PASS: 30 passed (rebuilt and record
+among them); frozen, antenna, levels and faults not applicable. The commits after `25e0969`
+change documents only.
+
+Release 1.0 was commit `627d568`. Its design and flow are those of commit `b36c73b`, from whose
 clean checkout run R12's `make signoff` reached the GDS, printed SIGNOFF PASS and passed every
 project check; `627d568` adds R12's hand-off LEF and Liberty views and the documents. The release
 run, `signoff run signoff/tls_record_engine.toml --release` on `627d568` with R12's build, printed
@@ -70,7 +79,7 @@ applicable.
 
 ## Closed and open
 
-The engine is signed off: run R12, `make signoff` from a clean checkout of commit `b36c73b`,
+The engine is signed off: run R13, `make signoff` from a clean checkout of commit `bc7bad1`,
 reached the GDS and printed SIGNOFF PASS, and the project's own checks passed on it.
 
 Closed: specification (`doc/specification.rst`), interface behaviour (`doc/interface.rst`),
@@ -83,36 +92,38 @@ silent (`make mutant-proof`), constraints for both modes, and the flow from synt
 with the project's own floorplan, pins, power grid, scan insertion and stitching, clock tree
 steps (gated roots beside their gates, leaf buffers at their sinks, far sinks split off, branch
 balance, SRAM clocks on the register tree, chains reordered by clock leaf, delay buffers at the
-chain heads), a fanout limit and hold margins ahead of routing, and a route ECO that repairs
-setup on the extracted wires by threshold-voltage swaps (specification section 11; in R12 it
-swapped 58 cells and took setup from -15.1 ps to +11.4 ps with no wire changed). On R12 the
-sign-off command passes lock, design, bench, coverage (99.5% of lines, 99.3% of branches),
-mutants (27 of 30 and 18 of 20 caught), gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
-electrical, sdc, constrained, exceptions and goals (28 checks), and `signoff/pending` is empty.
-The scan shift simulation (9 chains), the four-state reset simulation, the SLVT share, the
-floorplan check and the clock report pass on R12; the first four were each seen to fail on a bad
-input. Coverage and mutants run in CI.
+chain heads), a fanout limit and hold margins ahead of routing, and a route ECO on the extracted
+wires (specification section 11.2). The ECO swaps threshold-voltage flavours for setup, then
+repairs slew, setup and hold (6 ps margin) with new cells, places only those and routes the
+design again from its kept global routes; in R13 it swapped 58 cells, added 8 slew and 3 hold
+buffers, routed with no violation and took setup from -15.1 ps to +7.4 ps and hold from +4.0 ps
+to +6.7 ps (flow extraction). On R13 the sign-off command passes lock, design, bench, coverage
+(99.5% of lines, 99.3% of branches), mutants (27 of 30 and 18 of 20 caught), gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals (28
+checks), and `signoff/pending` is empty. The scan shift simulation (9 chains), the four-state
+reset simulation, the SLVT share, the floorplan check and the clock report pass on R13; the
+first four were each seen to fail on a bad input. Coverage and mutants run in CI.
 
-The hand-off views (`make views`: GDS, LEF, Liberty at SS and FF, netlists with and without
-supplies, SPEF per corner and SDC per mode) were built by R12's `make signoff` from its final
-database, and the LEF and Liberty files in `views/` are those views; the sign-off configuration
-compares them with the views that `make views` builds (`[[rebuilt]]`). R12's own commit did not
-yet hold these files, so its sign-off run left the comparison out; `signoff run --only
-lock,rebuilt` on R12's build with them passed 3 of 3. On R12, `make views-check` timed every port
-through the Liberty views within 0.44 ps of the flat design at SS and FF (1,232 slacks; first
-shown on R9, `runs/views_r9.rst`). `make views` also writes Liberty views of the shift mode at SS
-and FF. Built from R12's final database, they timed the 384 port slacks that the flat design has
-in the shift mode within 0.16 ps (TLS Record Engine Integration Notes, section 11). They are not
-yet committed in `views/`.
+The hand-off views (`make views`: GDS, LEF, Liberty of both modes at SS and FF, netlists with
+and without supplies, SPEF per corner and SDC per mode) in `views/` were built by `make views`
+of commit `25e0969` from R13's final database, and the sign-off configuration compares them with
+the views that `make views` builds (`[[rebuilt]]`). R13's own commit left that comparison out,
+because the committed views were then still R12's. `make views-check` timed every port through
+the Liberty views within 0.44 ps of the flat design, 1,232 slacks in the functional mode and
+1,268 in the shift mode at SS and FF (TLS Record Engine Integration Notes, section 11).
 
-Open:
-- The route ECO's repair with new cells (hold and slew buffers placed on the routed design and
-  routed incrementally) is switched off: its incremental detailed route stopped with DRT-1231
-  after 23 minutes in trial E8 (`runs/route_eco_trials.rst`), so a miss that only the extracted
-  wires show and that a threshold-voltage swap cannot mend still needs a new run. R12 had none.
+A tree-stage trial cloned the clock gates by region and moved them towards the root
+(`runs/clock_gates_trial.rst`). Neither shortened the insertion delay or removed the delay
+buffers of the register tree, so neither is used.
 
-Known weaknesses: five mutants survive, none of which a check at the ports can catch (5, 29 and
+Open: no target and no check. The known weaknesses follow.
+
+Known weaknesses: the route ECO routes every net again from the kept global routes, which costs
+a detailed route (45 min at 12 threads in R13) and moves the slack of unchanged paths with it
+(setup +7.4 ps in R13 against +11.4 ps with R12's swaps alone); a route of the changed nets
+alone beside the old wires stopped with DRT-1231 in trial E8 (`runs/route_eco_trials.rst`). Five
+mutants survive, none of which a check at the ports can catch (5, 29 and
 30 in the record builder change nothing in any reachable state, 98 and 107 in the command
 crossing's core side only change timing that the specification leaves free; `tb/README.rst`
 section 6); mutant 5 is proved silent, 29 and 30 are argued from the grant logic and probes. A
