@@ -705,7 +705,10 @@ not run.
 
 A detailed route of the changed nets alone beside the old wires was tried first (trial E8). It
 swept the whole die at the cost of a full pass and stopped with DRT-1231 (a pin without an
-access point) on a flop that the repair had not touched. The route from the kept global routes
+access point) on a flop that the repair had not touched. Trial E10 routed the changed nets and
+their neighbours within 1 um so, and removed the wires of the net that each stop named before
+the next attempt; three attempts of two passes each stopped with DRT-1231 on other untouched
+flops. The route from the kept global routes
 costs one detailed route (45 minutes at 12 threads in run R13) and needs no new access to any old
 wire. The report lists every swapped, new, resized or moved cell, and every endpoint below the
 margins at the first extraction with its slack before and after.

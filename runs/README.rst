@@ -152,6 +152,12 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
    REL2  release run on R13's         ``signoff run --release`` on 25e0969 (R13's      ``closure_r13.rst``
          build                        views committed, comparison restored):
                                       SIGNOFF PASS, 30 passed
+   E10   route ECO trial on R13's     changed nets and 997 neighbours routed beside    ``route_eco_trials.rst``
+         routed database              the old wires, wires of the net named in a
+                                      DRT-1231 removed and the route run again:
+                                      three attempts stopped with DRT-1231 on
+                                      untouched flops after 26 to 33 min each;
+                                      stopped at 1 h 31 min
    V1    hand-off views of R9         ``make views`` on R9's database; the Liberty     ``views_r9.rst``
                                       views time every port within 0.2 ps of the flat
                                       design at SS and FF

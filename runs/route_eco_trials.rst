@@ -151,3 +151,51 @@ setup slack of +7.4 ps is 4 ps below R12's sign-off figure after its swaps alone
 the new route moved the worst path to another endpoint, and the second pass of swaps found none
 below its 5 ps margin. E9 was not taken to sign-off; run R13 judges the same script from a clean
 checkout.
+
+Trial E10 ran the repair of the ECO stage on run R13's detailed-routed database (commit
+2148604, equal byte for byte to R12's) at 12 threads on an otherwise idle machine, with a route
+of the changed nets alone in place of the full route of E9. The nets whose pins changed and
+their neighbours lost their wires: every signal net on a pin of a cell within 1 um of a new
+cell, or with a global route on M1 to M3 across that box. That gave 18 changed and 997
+neighbour nets (1,004 with wires), which the global router routed again (``Routed nets:
+1015``), while the other 72,200 nets kept their wires and guides. The detailed router then ran
+in its incremental mode beside the old wires. On DRT-1231 the script removed the wires of the
+net named in the message and started the detailed route again, up to three times, as the
+sign-off tool's notes suggest for such a stop.
+
+.. code-block:: text
+
+   ECO neighbour nets within 1.0 um of a changed cell: 997
+   ECO wires removed ahead of global routing: 1004
+   [INFO GRT-0014] Routed nets: 1015
+   [ERROR DRT-1231] Pin u_record_builder.p1\[22\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_record_builder.group_valid$_SDFF_PP0_/SI does not have access point
+   [ERROR DRT-1231] Pin u_record_builder.p1\[29\]$_DFF_P_/D does not have access point
+
+Each attempt stopped at the start of the router's third pass, on another pin of a flop that the
+ECO had not touched, 40 um or more from the nearest new cell and 31 um from the nearest swapped
+cell. The attempts are listed below.
+
+.. table::
+
+   ======== ====================== ====================== ========== ========================
+   Attempt  Pass 1 (violations)    Pass 2 (violations)    Time       Stopped on
+   ======== ====================== ====================== ========== ========================
+   1        3,812, 10 min 9 s      561, 10 min 15 s       23 min     ``p1[22]`` SI
+   2        4,397, 13 min 13 s     1,144, 12 min 57 s     32 min     ``group_valid`` SI
+   3        4,959, 12 min 47 s     1,705, 12 min 39 s     33 min     ``p1[29]`` D
+   ======== ====================== ====================== ========== ========================
+
+In the router's source, DRT-1231 is raised where a routing worker takes a pin from a net's
+existing wires and none of that pin's access points lies inside the worker's box. Old wires
+that end on a pin at a point which the new session's pin access does not offer there would
+give it; this reading was not confirmed on the database. Removing the wires of one net per
+attempt mended only the pin that was met, every attempt cost two full passes, and the
+violations of the first pass grew from attempt to attempt. After 1 h 28 min of detailed
+routing the script removed every wire for the full route of E9, and the trial
+was stopped there, since that step is already judged by R13. The ECO stage keeps E9's route
+from the kept global routes, which ends in bounded time (five passes, 45 min in R13) with no
+violation.
+
+Not tried: a route of the changed nets in a scratch session in which every other net is held
+as special wiring, with the result spliced back into the database.

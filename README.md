@@ -121,8 +121,10 @@ Open: no target and no check. The known weaknesses follow.
 
 Known weaknesses: the route ECO routes every net again from the kept global routes, which costs
 a detailed route (45 min at 12 threads in R13) and moves the slack of unchanged paths with it
-(setup +7.4 ps in R13 against +11.4 ps with R12's swaps alone); a route of the changed nets
-alone beside the old wires stopped with DRT-1231 in trial E8 (`runs/route_eco_trials.rst`). Five
+(setup +7.4 ps in R13 against +11.4 ps with R12's swaps alone). A route of the changed nets
+alone beside the old wires stopped with DRT-1231 on untouched flops in trial E8, and in trial
+E10 with the changed nets' neighbours routed too and three attempts, each after removing the
+wires of the net that the last stop named (`runs/route_eco_trials.rst`). Five
 mutants survive, none of which a check at the ports can catch (5, 29 and
 30 in the record builder change nothing in any reachable state, 98 and 107 in the command
 crossing's core side only change timing that the specification leaves free; `tb/README.rst`
