@@ -69,6 +69,9 @@ PLACED_CHAINS := $(FLOW_RESULTS)/scan_chains.txt
 CTS_CHAINS    := $(FLOW_RESULTS)/scan_chains_cts.txt
 FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/tls_record_engine/base
 
+# The route ECO's scratch route and its wire check are inputs of the ECO stage.
+$(STAMPS)/eco.md5: flow/route_eco_scratch.tcl flow/route_eco_scratch.py scripts/route_eco_check.py
+
 NETLIST  ?= $(FLOW_RESULTS)/6_final.v
 CHAINS   ?= $(CTS_CHAINS)
 REPORTS  := build/reports

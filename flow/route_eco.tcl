@@ -25,8 +25,15 @@ namespace eval tls_eco {
     variable clock_reach  120
     variable clock_buffer BUFx12_ASAP7_75t_L
     variable route_changes 1
+    # changed: route the changed nets and the nets across changed cells in a
+    # scratch session that holds every other wire (flow/route_eco_scratch.tcl),
+    # with the full route below as the fallback if that fails; full: remove
+    # every signal wire and route the whole design again from its global routes.
+    variable route_scope  changed
     variable max_vt_passes 8
 }
+
+source [file join [file dirname [file normalize [info script]]] route_eco_scratch.tcl]
 
 set tls_eco::block  [ord::get_db_block]
 set tls_eco::report $::env(REPORTS_DIR)/5_3_route_eco.rpt
@@ -455,33 +462,84 @@ foreach name [dict keys $tls_eco::reroute] {
 tls_eco::note "ECO wires destroyed ahead of global routing: $tls_eco::destroyed"
 global_route -congestion_iterations 30 -verbose
 
-# The detailed router starts again from the guides of every net. Routing the
-# changed nets beside the old wires swept the whole die at the cost of a full
-# pass and stopped with DRT-1231 on an untouched pin (trial E8), while a route
-# from the kept guides is the main route's own step with the same bound.
-set tls_eco::destroyed 0
-foreach net [$tls_eco::block getNets] {
-    if {[$net isSpecial] || ![tls_eco::signal_net $net]} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr tls_eco::destroyed
+# First the changed nets alone, in a scratch session that holds every other
+# wire as special wiring. The routed nets' wires are copied into this database
+# and scripts/route_eco_check.py proves, shape by shape, that they equal the
+# scratch route and that every other net kept its wires. Routing the changed
+# nets beside the old wires in this database stopped with DRT-1231 on
+# untouched pins (trials E8, E10).
+# Any failure on that way (the scratch session, the copy or the check) leaves
+# the route below, which removes every wire and so repairs whatever the copy
+# left, as the fallback.
+set tls_eco::scratch_routed -1
+if {$tls_eco::route_scope eq "changed"} {
+    if {[catch {
+        set tls_eco::scratch_routed [tls_eco::scratch_route $tls_eco::changed [dict keys $tls_eco::reroute]]
+        if {$tls_eco::scratch_routed >= 0} {
+            if {![design_is_routed]} {
+                error "unrouted nets after the copy"
+            }
+            write_db $::env(RESULTS_DIR)/5_3_route_eco.odb
+            set tls_eco::check_log $::env(RESULTS_DIR)/5_3_route_eco_check.log
+            set tls_eco::openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+            set tls_eco::check_status [catch {
+                exec $tls_eco::openroad -python -exit \
+                    [file dirname $tls_eco::scratch_dir]/scripts/route_eco_check.py \
+                    $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_route_eco.odb \
+                    $::env(RESULTS_DIR)/5_3_route_eco_scratch.odb \
+                    $::env(RESULTS_DIR)/5_3_route_eco_scratch.routed > $tls_eco::check_log 2>@1
+            }]
+            set tls_eco::file [open $tls_eco::check_log]
+            foreach line [split [read $tls_eco::file] \n] {
+                if {[string match "route_eco_check:*" $line]} {
+                    tls_eco::note $line
+                }
+            }
+            close $tls_eco::file
+            if {$tls_eco::check_status} {
+                error "the wire check failed (see $tls_eco::check_log)"
+            }
+        }
+    } message]} {
+        tls_eco::note "ECO scratch route: $message"
+        set tls_eco::scratch_routed -1
     }
 }
-tls_eco::note "ECO wires destroyed ahead of detailed routing: $tls_eco::destroyed"
+if {$tls_eco::scratch_routed >= 0} {
+    tls_eco::note "ECO: only the [llength [dict keys $tls_eco::reroute]] changed nets and their neighbours were routed again"
+} else {
+    if {$tls_eco::route_scope eq "changed"} {
+        tls_eco::note "ECO: the scratch route failed; every net is routed again from its global route"
+    }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt \
-               -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-               -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-set tls_eco::violations [drt::detailed_route_num_drvs]
-tls_eco::note "ECO detailed route: $tls_eco::violations violations"
-if {$tls_eco::violations > 0} {
-    utl::error FLW 984 "The route ECO's detailed route ended with $tls_eco::violations violations."
+    # The detailed router starts again from the guides of every net. Routing the
+    # changed nets beside the old wires swept the whole die at the cost of a full
+    # pass and stopped with DRT-1231 on an untouched pin (trial E8), while a route
+    # from the kept guides is the main route's own step with the same bound.
+    set tls_eco::destroyed 0
+    foreach net [$tls_eco::block getNets] {
+        if {[$net isSpecial] || ![tls_eco::signal_net $net]} { continue }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr tls_eco::destroyed
+        }
+    }
+    tls_eco::note "ECO wires destroyed ahead of detailed routing: $tls_eco::destroyed"
+
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt \
+                   -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+                   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+    set tls_eco::violations [drt::detailed_route_num_drvs]
+    tls_eco::note "ECO detailed route: $tls_eco::violations violations"
+    if {$tls_eco::violations > 0} {
+        utl::error FLW 984 "The route ECO's detailed route ended with $tls_eco::violations violations."
+    }
+    if {![design_is_routed]} {
+        utl::error FLW 981 "The route ECO left unrouted nets."
+    }
+    write_db $::env(RESULTS_DIR)/5_3_route_eco.odb
 }
-if {![design_is_routed]} {
-    utl::error FLW 981 "The route ECO left unrouted nets."
-}
-write_db $::env(RESULTS_DIR)/5_3_route_eco.odb
 
 # Setup again on the new wires, by swaps that keep them
 tls_eco::extract after $::env(RESULTS_DIR)/5_3_route_eco.odb
