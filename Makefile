@@ -77,7 +77,7 @@ CHAINS   ?= $(CTS_CHAINS)
 REPORTS  := build/reports
 SIGNOFF_OUT := build/signoff/tls_record_engine
 
-.PHONY: scan-shift xcheck xcheck-rtl slvt-share clock-report check-final signoff eco-footprint-test
+.PHONY: scan-shift xcheck xcheck-rtl slvt-share clock-report check-final signoff eco-footprint-test eco-scratch-test
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan
@@ -116,6 +116,39 @@ eco-footprint-test:
 	@mkdir -p build/eco_test
 	cd build/eco_test && ECO_TEST_DB=$(abspath $(ECO_TEST_DB)) \
 	    openroad -exit -no_init $(CURDIR)/tests/eco/check_footprints_test.tcl
+
+# The route ECO's scratch route and its wire check on the flow's small example
+# block (gcd, routed here with two threads, about five minutes): four new
+# buffers are routed and copied back, and the check must pass on the result
+# and fail when the database before the change is given as the result.
+ECO_SCRATCH_WORK := $(CURDIR)/build/eco_scratch_test
+ECO_SCRATCH_GCD  := $(ECO_SCRATCH_WORK)/flow/results/asap7/gcd/base
+ECO_SCRATCH_ENV  := P=$(FLOW_HOME)/platforms/asap7; \
+    export TECH_LEF=$$P/lef/asap7_tech_1x_201209.lef SC_LEF=$$P/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    ADDITIONAL_LEFS= MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+    FASTROUTE_TCL=$$P/fastroute.tcl NUM_CORES=2 \
+    RESULTS_DIR=$(ECO_SCRATCH_WORK) REPORTS_DIR=$(ECO_SCRATCH_WORK) ECO_TEST_DB=$(ECO_SCRATCH_GCD)/5_2_route.odb
+
+eco-scratch-test:
+	@mkdir -p $(ECO_SCRATCH_WORK)
+	@if [ ! -f $(ECO_SCRATCH_GCD)/5_2_route.odb ]; then \
+	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	        WORK_HOME=$(ECO_SCRATCH_WORK)/flow NUM_CORES=2 route > $(ECO_SCRATCH_WORK)/gcd.log 2>&1 \
+	        || { echo "FAIL: the example block did not route (see $(ECO_SCRATCH_WORK)/gcd.log)"; exit 1; }; \
+	fi
+	@$(ECO_SCRATCH_ENV); cd $(ECO_SCRATCH_WORK) && \
+	    openroad -exit -no_init $(CURDIR)/tests/eco/scratch_route_test.tcl > harness.log 2>&1 \
+	    || { tail -3 harness.log; echo "FAIL: scratch route"; exit 1; }
+	@cd $(ECO_SCRATCH_WORK) && openroad -python -exit $(CURDIR)/scripts/route_eco_check.py \
+	    $(ECO_SCRATCH_GCD)/5_2_route.odb eco_out.odb 5_3_route_eco_scratch.odb 5_3_route_eco_scratch.routed \
+	    > check_good.log 2>&1 || { tail -1 check_good.log; echo "FAIL: the wire check failed on the ECO's result"; exit 1; }
+	@tail -1 $(ECO_SCRATCH_WORK)/check_good.log
+	@cd $(ECO_SCRATCH_WORK) && if openroad -python -exit $(CURDIR)/scripts/route_eco_check.py \
+	    $(ECO_SCRATCH_GCD)/5_2_route.odb $(ECO_SCRATCH_GCD)/5_2_route.odb 5_3_route_eco_scratch.odb \
+	    5_3_route_eco_scratch.routed > check_bad.log 2>&1; then \
+	    echo "FAIL: the wire check passed the database before the change"; exit 1; fi
+	@tail -1 $(ECO_SCRATCH_WORK)/check_bad.log
+	@echo "PASS eco-scratch-test"
 
 # Utilization, outline, macros, pins and chains of the final database
 check-final:

@@ -100,7 +100,39 @@ def wire_shapes(wire):
                 if layer is None:
                     fail(f"net {wire.getNet().getName()}: a shape without a layer")
                 shapes.append(("rect", layer, rect, rect))
+    for layer, rect in wire_rects(wire):
+        shapes.append(("rect", layer, rect, rect))
     return shapes
+
+
+def wire_rects(wire):
+    """The wire's rectangles (the router's patches) as (layer, rect). They are
+    stored as offsets from their path's last point, and the path iterator
+    leaves them out; the decoder gives the offsets only through references, so
+    they are read from the wire's data at the rectangle's index."""
+    found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                  odb.dbWireDecoder.VWIRE):
+            point = None
+        elif op == odb.dbWireDecoder.POINT:
+            point = tuple(decoder.getPoint())[:2]
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            point = tuple(decoder.getPoint_ext())[:2]
+        elif op == odb.dbWireDecoder.RECT:
+            if point is None:
+                fail(f"net {wire.getNet().getName()}: a rectangle without a point")
+            index = decoder.getJunctionId()
+            dx1, dy1, dx2, dy2 = (wire.getData(index + k) for k in range(4))
+            x, y = point
+            found.append((decoder.getLayer(), (x + dx1, y + dy1, x + dx2, y + dy2)))
+    return found
 
 
 def crosses(layer_name, rect):

@@ -38,10 +38,10 @@ proc tls_eco::copy_wire {src_net dst_net} {
     $dec begin $src_wire
     $enc begin $wire
     set jids [dict create]
-    # A rectangle is stored against the path's last point. The decoder gives
-    # its offsets only through references, which Tcl cannot pass, so they
-    # are read from the source wire's shape at the rectangle's index.
-    set point {0 0}
+    # A rectangle is stored as four offsets from the path's last point. The
+    # decoder gives them only through references, which Tcl cannot pass, and
+    # the wire's shape at that index is empty, so they are read from the
+    # wire's data at the rectangle's index.
     # A path opens on the next opcode, which may name its rule.
     set pending {}
     set shapes 0
@@ -75,14 +75,11 @@ proc tls_eco::copy_wire {src_net dst_net} {
                                  [$tech findLayer [[$dec getLayer] getName]] [$dec getWireType]]
             }
             4 {
-                set point [$dec getPoint]
-                dict set jids [$dec getJunctionId] [$enc addPoint {*}$point]
+                dict set jids [$dec getJunctionId] [$enc addPoint {*}[$dec getPoint]]
                 incr shapes
             }
             5 {
-                set point_ext [$dec getPoint_ext]
-                set point [lrange $point_ext 0 1]
-                dict set jids [$dec getJunctionId] [$enc addPoint {*}$point_ext]
+                dict set jids [$dec getJunctionId] [$enc addPoint {*}[$dec getPoint_ext]]
                 incr shapes
             }
             6 {
@@ -98,10 +95,9 @@ proc tls_eco::copy_wire {src_net dst_net} {
                 incr shapes
             }
             8 {
-                set shape [$src_wire getShape [$dec getJunctionId]]
-                lassign $point x y
-                $enc addRect [expr {[$shape xMin] - $x}] [expr {[$shape yMin] - $y}] \
-                    [expr {[$shape xMax] - $x}] [expr {[$shape yMax] - $y}]
+                set index [$dec getJunctionId]
+                $enc addRect [$src_wire getData $index] [$src_wire getData [expr {$index + 1}]] \
+                    [$src_wire getData [expr {$index + 2}]] [$src_wire getData [expr {$index + 3}]]
                 incr shapes
             }
             9 {

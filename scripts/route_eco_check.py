@@ -4,7 +4,7 @@
 
 # openroad -python -exit scripts/route_eco_check.py BEFORE.odb AFTER.odb SCRATCH.odb ROUTED.txt
 #
-# Compares, shape by shape (layer or via, and rectangle), the wires of every
+# Compares, shape by shape (segments, vias and the router's rectangles), the wires of every
 # signal net in three databases: the routed design before the route ECO, the
 # design after it, and the scratch session that routed the listed nets. Each
 # listed net must have in AFTER exactly the wires that it has in SCRATCH, and
@@ -62,7 +62,39 @@ def shapes(net):
             else:
                 name = shape.getTechLayer().getName()
             found.append((name, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for layer, rect in wire_rects(wire):
+        found.append(("rect " + layer.getName(), *rect))
     return sorted(found)
+
+
+def wire_rects(wire):
+    """The wire's rectangles (the router's patches) as (layer, rect). They are
+    stored as offsets from their path's last point, and the path iterator
+    leaves them out; the decoder gives the offsets only through references, so
+    they are read from the wire's data at the rectangle's index."""
+    found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                  odb.dbWireDecoder.VWIRE):
+            point = None
+        elif op == odb.dbWireDecoder.POINT:
+            point = tuple(decoder.getPoint())[:2]
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            point = tuple(decoder.getPoint_ext())[:2]
+        elif op == odb.dbWireDecoder.RECT:
+            if point is None:
+                fail(f"net {wire.getNet().getName()}: a rectangle without a point")
+            index = decoder.getJunctionId()
+            dx1, dy1, dx2, dy2 = (wire.getData(index + k) for k in range(4))
+            x, y = point
+            found.append((decoder.getLayer(), (x + dx1, y + dy1, x + dx2, y + dy2)))
+    return found
 
 
 def signal(net):
