@@ -696,22 +696,36 @@ keeps the cell's outline and pins, so no wire changes.
 Slew and capacitance (10% margin), setup (5 ps) and hold (6 ps at both corners) are then repaired
 with new or resized cells. The hold margin covers the 4 to 6 ps by which hold inside a block
 reads worse in flat timing of the chip than in the block alone. Only the new and resized cells
-are placed, with every other cell locked. The nets whose pins changed are routed globally, and
-the detailed router then routes every net again, from the kept global routes of the unchanged
-nets and the new ones of the changed nets, with the settings of the main route. The step fails
-if the router ends with a violation or an unrouted net. The new wires are extracted, and a
-second pass of swaps repairs setup on them. Without a new, resized or moved cell the router is
+are placed, with every other cell locked. Without a new, resized or moved cell the router is
 not run.
 
-A detailed route of the changed nets alone beside the old wires was tried first (trial E8). It
-swept the whole die at the cost of a full pass and stopped with DRT-1231 (a pin without an
-access point) on a flop that the repair had not touched. Trial E10 routed the changed nets and
-their neighbours within 1 um so, and removed the wires of the net that each stop named before
-the next attempt; three attempts of two passes each stopped with DRT-1231 on other untouched
-flops. The route from the kept global routes
-costs one detailed route (45 minutes at 12 threads in run R13) and needs no new access to any old
-wire. The report lists every swapped, new, resized or moved cell, and every endpoint below the
-margins at the first extraction with its slack before and after.
+The detailed router then routes every net again, from the kept global routes of the unchanged
+nets and new ones of the changed nets (routed globally first), with the settings of the main
+route. The step fails if the router ends with a violation or an unrouted net. The new wires are
+extracted, and a second pass of swaps repairs setup on them. The report lists every swapped,
+new, resized or moved cell, and every endpoint below the margins at the first extraction with
+its slack before and after. The full route costs one detailed route (2,737 s and 32.5 GB at 12
+threads in run R13) and moves the slack of paths that the repair did not touch.
+
+Three ways of routing only what changed were tried, and none is used
+(``runs/route_eco_trials.rst``). Routes of the changed nets beside the old wires in the ECO's
+own database stopped with DRT-1231 (a pin without an access point) on flops that the repair had
+not touched: trial E8 with the changed nets alone, and trial E10 with their neighbours within
+1 um as well and three attempts, each after removing the wires of the net that the last stop
+named. The third way, a scratch session, stays in the flow behind the setting
+``tls_eco::route_scope`` (``changed``; the default is ``full``), with
+``flow/route_eco_scratch.tcl`` and ``flow/route_eco_scratch.py``. The repaired design is written
+as DEF without the wires of the nets whose pins changed, and a second OpenROAD process reads it.
+There the wires of every signal net that crosses a changed cell on M1 to M3 (the cell's outline
+grown by 0.1 um; clock nets excepted) are removed too, and every other signal net becomes a
+special net whose wires are special wiring, so the global and detailed routers route only the
+listed nets and treat every held wire as a fixed shape. The routed nets' wires are copied into
+the ECO's database path by path, and ``scripts/route_eco_check.py`` compares the wires of every
+signal net shape by shape: each routed net must equal the scratch route, and every other net
+its wires before the ECO. Any failure on that way leaves the full route as the fallback. In run
+R16 it routed 126 nets with no router violation in 515 s and kept the wires of the other 73,134,
+but sign-off found 15 corner-to-corner spacing markers on M2 and M3 next to the new wires,
+which the scratch session's router had not reported (it ended with no violation).
 
 12. Test
 ========

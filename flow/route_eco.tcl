@@ -25,11 +25,14 @@ namespace eval tls_eco {
     variable clock_reach  120
     variable clock_buffer BUFx12_ASAP7_75t_L
     variable route_changes 1
-    # changed: route the changed nets and the nets across changed cells in a
-    # scratch session that holds every other wire (flow/route_eco_scratch.tcl),
-    # with the full route below as the fallback if that fails; full: remove
-    # every signal wire and route the whole design again from its global routes.
-    variable route_scope  changed
+    # full: remove every signal wire and route the whole design again from its
+    # global routes. changed: route the changed nets and the nets across changed
+    # cells in a scratch session that holds every other wire
+    # (flow/route_eco_scratch.tcl), with the full route as the fallback if that
+    # fails. In run R16 the scratch route left 15 corner-to-corner spacing
+    # markers on M2 and M3 at sign-off that its router had not reported, so
+    # the full route stays the default.
+    variable route_scope  full
     variable max_vt_passes 8
 }
 
@@ -462,8 +465,8 @@ foreach name [dict keys $tls_eco::reroute] {
 tls_eco::note "ECO wires destroyed ahead of global routing: $tls_eco::destroyed"
 global_route -congestion_iterations 30 -verbose
 
-# First the changed nets alone, in a scratch session that holds every other
-# wire as special wiring. The routed nets' wires are copied into this database
+# With route_scope changed, the changed nets alone are routed first, in a
+# scratch session that holds every other wire as special wiring. The routed nets' wires are copied into this database
 # and scripts/route_eco_check.py proves, shape by shape, that they equal the
 # scratch route and that every other net kept its wires. Routing the changed
 # nets beside the old wires in this database stopped with DRT-1231 on

@@ -46,7 +46,9 @@ hold step after global routing, which then brought every endpoint to +12 ps or m
 R7 to R9 give the sign-off figures of the routed design with propagated clocks
 and extracted parasitics, its worst hold slack over all corners, the router markers that
 sign-off judges (R8's came from wires that its ECO's extraction had rewritten), and the cell area
-with hold and tree buffers. ``signoff.csv`` is written by the sign-off command (``--record``) and holds R13's main figures. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
+with hold and tree buffers. R15's and R16's DRC figure is the routing check's markers and the layout deck's judged markers
+together (R15: 303 and 68; R16: 48 and 15). ``signoff.csv`` is written by the sign-off command
+(``--record``) and holds R13's main figures, since R15 and R16 failed sign-off. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
 of 35,561 um².
 
 .. table::
@@ -69,6 +71,8 @@ of 35,561 um².
    R11   GDS (sign-off)   +6.0 ps    0         -3 ps  0                         0      10,588
    R12   GDS (sign-off)   +11.4 ps   0         +4 ps  0                         0      10,634
    R13   GDS (sign-off)   +7.4 ps    0         +7 ps  0                         0      10,636
+   R15   GDS (sign-off)   +11.4 ps   0         +6 ps  0                         371    10,636
+   R16   GDS (sign-off)   +11.3 ps   0         +6 ps  0                         63     10,636
    ===== ================ ========== ========= ====== ========================= ====== ===========
 
 P4 reproduced P3 bit for bit, with equal database checksums from the floorplan on. Global
@@ -161,6 +165,15 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
    V1    hand-off views of R9         ``make views`` on R9's database; the Liberty     ``views_r9.rst``
                                       views time every port within 0.2 ps of the flat
                                       design at SS and FF
+   R15   clean checkout to GDS        ``make signoff`` of d9c0757, route ECO with the   ``closure_r15.rst``
+                                      scratch route of the changed nets (trial E11):
+                                      126 nets routed in 502 s, the rest kept; SIGNOFF
+                                      FAIL (routing, drc, lvs) on patches copied as
+                                      empty rectangles
+   R16   route ECO to GDS in R15's    ``make signoff`` of 265a2ed, patches copied:      ``closure_r15.rst``
+         build folder                 SIGNOFF FAIL (routing, drc) on 48 corner-spacing
+                                      markers next to the new wires; the full route
+                                      stays the default
    ===== ============================ ================================================ ===============================
 
 3. Run P8

@@ -199,3 +199,86 @@ violation.
 
 Not tried: a route of the changed nets in a scratch session in which every other net is held
 as special wiring, with the result spliced back into the database.
+
+Trial E11 is the route of the changed nets in a scratch session, which ``flow/route_eco.tcl``
+now runs (``flow/route_eco_scratch.tcl`` and ``flow/route_eco_scratch.py``). The ECO writes the
+repaired design as DEF with the changed nets' wires removed. A second OpenROAD process reads it,
+removes the wires of every signal net with a wire on M1, M2 or M3 across a changed cell's
+outline grown by 0.1 um (clock nets excepted), and turns every other signal net with wires into
+a special net whose shapes are special wiring, segment by segment and via by via. The global
+and detailed routers then route only the listed nets and treat every held wire as a fixed
+shape, as they treat the supply grid. No old wire has to be reconnected to a pin, which is
+where DRT-1231 came from in E8 and E10. The session fails unless its detailed route ends with
+no violation and every listed net is routed. The ECO then copies the routed nets' wires into
+its own database path by path (layers, vias, rules and rectangles by name), and
+``scripts/route_eco_check.py`` compares every signal net's wires shape by shape: each routed
+net must equal the scratch route, and every other net its wires before the ECO. Any failure on
+that way leaves the full route of E9 as the fallback.
+
+The method was first run on the flow's small example block (``gcd``, routed with two threads),
+with four new buffers, by ``make eco-scratch-test``: 8 changed and 22 neighbour nets routed
+with no violation in about 30 s, the check passing (30 routed nets equal to the scratch route,
+415 other nets unchanged), and the check failing when given the database from before the
+change as the result (``routed net _046_: wires differ from the scratch route``). The check also
+fails on a missing database.
+
+On the full design it ran in run R15's ``make signoff`` (clean checkout of commit d9c0757). The
+ECO's first extraction read the same slacks as in R13 (setup -15.1 ps, hold +4.0 ps, the same
+ten endpoints below the margins), and the repair made the same 58 swaps and the same 11 new
+cells at the same places (``closure_r13.rst``), so only the route differs.
+
+.. code-block:: text
+
+   ECO cells: 11 new, 0 resized, 0 moved, 0 removed
+   ECO nets with changed pins: 18
+   route_eco_scratch: 108 nets with wires across the 11 changed cells taken up
+   route_eco_scratch: 73096 nets held as special wiring (1360640 shapes), 126 nets to route
+   [INFO GRT-0014] Routed nets: 126
+   route_eco_scratch: detailed route ended with 0 violations
+   ECO scratch route: 126 nets routed in 502 s
+   route_eco_check: PASS: 126 routed nets equal to the scratch route, 73134 other signal nets with their wires unchanged
+
+.. table::
+
+   ================================================ ==================== ====================
+   Figure                                           Full route (R13)     Scratch route (R15)
+   ================================================ ==================== ====================
+   Nets routed again in detail                      73,204 (every net)   126
+   Detailed route passes, violations after pass 0   5, 0 at the end      6: 570, 22, 5, 1,
+                                                                         1, 0
+   Detailed route time (12 threads)                 about 45 min         5 min 28 s (pin
+                                                                         access 2 min 5 s)
+   Scratch session in all                           n/a                  502 s, 12.1 GB peak
+   ECO stage (fill step) in all, peak memory        2,737 s, 32.5 GB     885 s, 12.4 GB
+   Setup after the ECO, flow extraction             +7.4 ps              +11.4 ps
+   Hold after the ECO, flow extraction              +6.7 ps              +6.4 ps
+   ================================================ ==================== ====================
+
+Setup keeps R12's figure after its swaps alone (+11.4 ps), since the wires of every path that
+the ECO did not touch stay as routed.
+
+R15's sign-off run then failed routing, drc and lvs. The copy had written each of the router's
+rectangles (patches) as an empty rectangle at the origin: the Tcl interface gives a
+rectangle's offsets only through references, and the wire's shape at a rectangle's index,
+which the copy read instead, is empty. The sign-off command found 539 shapes of the database
+missing from the GDS, all at 0, 0 on M2, 256 min-area markers on M2 to M5 and 60 enclosure
+markers of V1 by M2 where the patches were missing, and 47 corner-spacing markers on M2 to M4,
+each between a routed net and another net. The scratch session had also held the other nets
+without their patches, since the path iterator that read their shapes leaves rectangles out,
+so the router did not see those patches either. The wire check had passed, because it read the
+shapes through the same iterator.
+
+Commit 265a2ed reads each rectangle's offsets from the wire's data at its index, in the copy,
+in the scratch session's held wiring and in the check. The check as now written fails on R15's
+database (``routed net _001389_: wires differ from the scratch route``), and ``make
+eco-scratch-test`` passes with the rectangles compared (the example block's 30 routed nets
+hold 109 of them). Run R16 judged the corrected ECO (``closure_r15.rst``): the GDS then held
+every shape and the min-area and enclosure markers were gone, but sign-off still failed routing
+and drc on 48 corner-spacing markers (15 in the layout deck) on M2 to M4, 47 of them between a
+routed and a held net. The scratch session's router had ended with no violation, so it does not
+report this rule against held special wiring. The ECO stage keeps the full route of E9 as its
+default (``tls_eco::route_scope`` ``full``), with the scratch route behind ``changed``.
+
+Not tried: holding the other nets in the scratch session as regular routed nets that the router
+checks but may not move, or checking the routed nets' surroundings after the copy and taking up
+more nets.

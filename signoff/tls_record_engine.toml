@@ -105,3 +105,15 @@ reason = "The core holds the result and its error flag while the port acknowledg
 scheme = "qualified"
 from   = ["u_apb_registers.u_core_port.counter_hold"]
 reason = "The core holds the counter snapshot while the counter request is high. The APB side compares and mirrors it only behind the synchronized request."
+
+# ------------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/tls_record_engine.lef"
+built     = "build/views/tls_record_engine.lef"
+
+[[rebuilt]]
+committed = "views/tls_record_engine_*.lib"
+built     = "build/views/tls_record_engine_*.lib"

@@ -68,7 +68,11 @@ through the clock gates), the views comparison, the clock gate trial's hook (off
 change the tree) and documents. The release run, `signoff run signoff/tls_record_engine.toml
 --release` on `25e0969` with R13's build, printed SIGNOFF PASS: 30 passed (rebuilt and record
 among them); frozen, antenna, levels and faults not applicable. The commits after `25e0969`
-change documents only.
+add a route of only the changed nets to the route ECO, behind the setting
+`tls_eco::route_scope` whose default, `full`, keeps R13's route, with its wire check, its test
+on a small block (`make eco-scratch-test`) and documents. `make signoff` has not been run on
+them with that default; runs R15 and R16 ran them with the other setting and failed sign-off
+(below).
 
 Release 1.0 was commit `627d568`. Its design and flow are those of commit `b36c73b`, from whose
 clean checkout run R12's `make signoff` reached the GDS, printed SIGNOFF PASS and passed every
@@ -117,14 +121,22 @@ A tree-stage trial cloned the clock gates by region and moved them towards the r
 (`runs/clock_gates_trial.rst`). Neither shortened the insertion delay or removed the delay
 buffers of the register tree, so neither is used.
 
-Open: no target and no check. The known weaknesses follow.
+Open: no target and no check of the signed-off design. Open in the flow: a route ECO that
+routes only what changed and is clean at sign-off. The known weaknesses follow.
 
 Known weaknesses: the route ECO routes every net again from the kept global routes, which costs
-a detailed route (45 min at 12 threads in R13) and moves the slack of unchanged paths with it
-(setup +7.4 ps in R13 against +11.4 ps with R12's swaps alone). A route of the changed nets
-alone beside the old wires stopped with DRT-1231 on untouched flops in trial E8, and in trial
-E10 with the changed nets' neighbours routed too and three attempts, each after removing the
-wires of the net that the last stop named (`runs/route_eco_trials.rst`). Five
+a detailed route (2,737 s and 32.5 GB at 12 threads in R13) and moves the slack of unchanged
+paths with it (setup +7.4 ps in R13 against +11.4 ps with R12's swaps alone). Three ways of
+routing only the changed nets were tried (`runs/route_eco_trials.rst`, `runs/closure_r15.rst`).
+Routes beside the old wires stopped with DRT-1231 on untouched flops in trial E8, and in trial
+E10 with the changed nets' neighbours routed too and three attempts. The third, a scratch
+session that holds every other net as special wiring (`tls_eco::route_scope changed`), routed
+the 18 changed and 108 neighbouring nets with no router violation in about 8.5 minutes and kept
+the wires of the other 73,134 nets, checked shape by shape; run R15 (clean checkout of
+`d9c0757`) failed sign-off on router patches that the copy had written as empty rectangles,
+and run R16 (`265a2ed`, in R15's build folder), with that fixed, failed routing and drc on 48
+corner-spacing markers next to the new wires, which the scratch session's router had not
+reported. So the full route stays the default. Five
 mutants survive, none of which a check at the ports can catch (5, 29 and
 30 in the record builder change nothing in any reachable state, 98 and 107 in the command
 crossing's core side only change timing that the specification leaves free; `tb/README.rst`
@@ -151,6 +163,8 @@ power and IR drop as such).
     make eco           # the route ECO alone, on the detailed-routed database
     make signoff       # make final, the whole sign-off run, then the project's own checks
     make eco-footprint-test  # the route ECO's swap check on a flavour swap and an outline change
+    make eco-scratch-test    # the route ECO's scratch route and wire check on the flow's small
+                             # example block (gcd): must pass on its result, fail on a bad one
     make views         # GDS, LEF, Liberty of both modes at both corners, netlists, SPEF and SDC
                        # into build/views
     make views-check-fault   # the views check on the writer's own models, which it must fail
