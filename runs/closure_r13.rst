@@ -157,7 +157,7 @@ R13's build, printed the line below.
    PASS  record       22 of 22 items passed
    SIGNOFF PASS tls_record_engine: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.1 is commit 25e0969. The commits after it change documents only.
+Release 1.1 is commit 25e0969. The commits after it up to 3dc5a6a change documents only; the later ones, which add the scratch route of the route ECO behind a setting that is off, are recorded in ``closure_r15.rst``.
 
 4. Not done
 ===========
