@@ -57,6 +57,7 @@ ci: test place check-placed early
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Checks of the final design that the sign-off command does not make
@@ -155,9 +156,11 @@ check-final:
 	$(CHECK_RUN) CHECK_ODB=$(FINAL_ODB) CHECK_CHAINS=$(CTS_CHAINS) \
 	    openroad -exit -no_init scripts/check_placed_design.tcl
 
-# From a clean checkout to GDS, then every check. Each step runs even when an
-# earlier one fails, and the target fails at the end if any did. The views are
-# built ahead of the sign-off run, which compares them with the committed ones.
+# From a clean checkout to GDS, then every check, for the release and then for
+# functional ECO 1 on the release's final database. Each step runs even when
+# an earlier one fails, and the target fails at the end if any did. The views
+# are built ahead of the sign-off run, which compares them with the committed
+# ones.
 # SIGNOFF_FLAGS=--record writes the run's row into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -170,6 +173,8 @@ signoff: final
 	    echo "== $$step"; \
 	    $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
+	echo "== eco1"; \
+	$(MAKE) --no-print-directory eco1-signoff || { echo "FAIL eco1"; status=1; }; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
