@@ -48,7 +48,7 @@ check-placed: place
 	$(CHECK_RUN) CHECK_ODB=$(PLACED_ODB) CHECK_CHAINS=$(PLACED_CHAINS) \
 	    openroad -exit -no_init scripts/check_placed_design.tcl
 
-test: units model-test bench mutant-proof
+test: units model-test bench mutant-proof eco1-model-test eco1-rule-on-release eco1-bench
 
 ci: test place check-placed early
 

@@ -115,3 +115,61 @@ is at risk.
                   segment without its end, with no recovery    with a new descriptor. The engine already
                   defined.                                     empties every queue in a core reset.
    ===== ======== ============================================ ============================================ ========================
+
+2. Functional ECO 1
+===================
+
+Release 1.2 adds a key-installed flag for each key handle, set in the cycle of a key install's two
+bank writes (the pair write) and cleared by the core reset, and refuses a session setup on a handle
+whose flag is clear (specification, section 5.2). The rule itself, a setup refused on a handle
+never installed and accepted after an install, is checked in run commands. A handle whose install a
+core reset cut must be installed again before a setup, so the pair that SR-5 probes is no longer
+visible at the ports. The findings on this change and on the ECO's flow are listed below. Each row
+names the run of the patched testbench, or the check of the ECO's sign-off configuration, that
+covers it. Severity is given as in section 1.
+
+.. table::
+
+   ===== ======== ============================================ ============================================ ========================
+   ID    Severity Failing case                                 Fix, or reason for none                      Covered by
+   ===== ======== ============================================ ============================================ ========================
+   E1-1  medium   The flags that rst_n clears break the        Declared as an interface change of release   patched runs reset_core
+                  promise of release 1.1 that installed keys   1.2. The documents and the patched runs      and reset_both
+                  survive a core reset. Run reset_core sets    install every handle again after a core
+                  session 160 up again after the reset on a    reset.
+                  handle installed before it and gets ERROR.
+   E1-2  medium   A thirteenth bench run fails the design      The new cases go into existing runs through  design check of the ECO
+                  check, which allows twelve at most.          the testbench patch.                         configuration
+   E1-3  medium   The frozen check fails on an except name     The clock tree is kept, the excepts name     frozen check
+                  that matches no change, on new leaf buffers  exactly what changed and cells are resized
+                  that are not excepted and on resized cells   in place. The fillers are removed before new
+                  that legalization moves, and new cells find  cells are placed and restored after.
+                  no site among the fillers.
+   E1-4  medium   The record check finds no row for the new    The configuration is recorded once, and the  record check
+                  configuration.                               record is committed before the clean and
+                                                               release runs.
+   E1-5  medium   ECO Liberty files in views/ with the same    The ECO has its own committed and build      rebuilt check in both
+                  prefix break the rebuilt check of release    folders (views/eco1/, build/views_eco1/).    configurations
+                  1.1 (8 files committed, 4 built), and in a
+                  shared build folder one view build deletes
+                  the other's.
+   E1-6  high     A core reset in a cycle of a KEY_INSTALL,    The flag is set only by the pair write, and  run reset_core, install
+                  also with the pair write at one of the       the core reset clears all 256 flags with     sweep with a setup after
+                  reset's first three edges, could leave the   priority over the pair write. A setup after  each reset
+                  handle's flag set, and a setup after the     the reset ends with ERROR until a new
+                  reset would then be accepted on a key that   install.
+                  software does not know.
+   E1-7  medium   A core reset in a cycle of a SESSION_SETUP,  The session-valid and key-installed flops    run reset_core, setup
+                  or between an install and a setup, could     are both cleared by rst_n through the core   sweep and a reset
+                  leave the session valid or the handle        reset synchronizer, so the session is set up between install and
+                  installed after the reset.                   again after a new install.                   setup
+   E1-8  medium   A KEY_INSTALL of a handle that a valid       None needed. The install only sets the flag, run commands or context
+                  session uses could clear the handle's flag   and the session goes on with the new key as
+                  or the session's valid bit, so that the      in release 1.1 (SP-5).
+                  session or a later setup on the handle would
+                  fail.
+   E1-9  medium   An APB reset during a KEY_INSTALL or a       The flags are in the core domain and are     runs reset_apb and
+                  SESSION_SETUP cuts the command off from      reset by rst_n alone. A command that the     reset_both
+                  software, and could clear a flag or stop the core has taken runs to its end, and software
+                  command in the core.                         issues it again.
+   ===== ======== ============================================ ============================================ ========================

@@ -277,8 +277,20 @@ The neighbours must follow the rules below.
   short (TLS Record Engine Interface Behaviour, section 2.1).
 * At power-up the ready and valid outputs are undefined up to the third edge of each domain's
   first reset, and the neighbours must not take them as transfers.
-* After a core reset every session is invalid, and software sets the sessions up again. Installed
-  keys are kept.
+* After a core reset every session is invalid and no key handle is installed. Software installs
+  every handle again and then sets the sessions up again, as described below.
+
+From release 1.2 the engine keeps a key-installed flag for each of the 256 key handles, which
+``KEY_INSTALL`` sets and every core reset clears. This is an interface change from release 1.1, in
+which installed keys were kept across a core reset and a ``SESSION_SETUP`` was accepted on any
+handle. After every core reset, chip software must install every handle again before it sets a
+session up on it, since a ``SESSION_SETUP`` on a handle that is not installed ends at once with
+``CMD_STATUS.ERROR`` and changes nothing. The key banks still hold their words after the reset, but
+a setup on those handles is refused until a new install. A ``SESSION_SETUP`` that ends with
+``ERROR`` therefore means that its handle is not installed. This also holds where a core reset
+aborted the setup, because the reset clears every flag. An APB reset alone leaves the flags as they
+were. The outcome of each order of install, setup and reset is given in TLS Record Engine Interface
+Behaviour, section 6.
 
 An APB reset alone clears the APB registers and leaves the core and its traffic untouched. A
 command whose ``CMD`` write completed before the APB reset ended reports no end. ``CMD_STATUS``
@@ -426,10 +438,9 @@ Run R13 left no check open. Its tightest figures are hold at FF (+6.7 ps, after 
 clock reaches the block later than the mean insertion delay above, or whose grid drop exceeds
 its share, eats into these first.
 
-The weaknesses below are known and stay as they are.
+Release 1.1 accepts a session set up on a key handle that was never installed. From release 1.2
+such a setup ends with ``ERROR`` (section 8). The weaknesses below are known and stay as they are.
 
-* A session can be set up on a key handle that was never installed. The SRAMs are not reset, so
-  software must install a handle before it uses it.
 * ``packet_count`` is read only for an invalid session. The flow generator must give the right
   count in every descriptor, because a wrong count in a valid session is not detected.
 * The engine relies on the flow generator to split a piece's last beat (section 8). A beat that

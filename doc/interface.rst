@@ -134,7 +134,8 @@ below.
                                ends without ``seg_tlast``. ``STATUS.CORE_READY`` falls,
                                ``IRQ_STATUS.CORE_RESET`` sets, a busy command ends with
                                ``CMD_STATUS.ERROR``. After the reset every session is invalid,
-                               keys are kept, the counters read 0.
+                               no key handle is installed (the key banks keep their words), and
+                               the counters read 0.
    ``rst_n`` low, flow         The flow generator holds ``pay_tvalid`` and ``desc_valid`` low and
    generator and segmenter     drops every descriptor and beat the engine has not taken: the rest
                                of a packet in transfer, the packets of accepted descriptors and
@@ -142,8 +143,8 @@ below.
                                descriptor. The segmenter drops a segment without ``seg_tlast``,
                                and the next beat with ``seg_tuser[0]`` opens a new segment.
    ``KEY_INSTALL`` cut by      The command ends with ``ERROR``. The handle holds its old key and
-   ``rst_n``                   H or the new pair, never a mix, and can be used without a new
-                               install.
+   ``rst_n``                   H or the new pair, never a mix, and is not installed after the
+                               reset (section 6).
    ``apb_presetn`` low         Accesses completing at the first three ``apb_pclk`` edges finish
                                as usual, and ``apb_pready`` is low after the third edge. APB
                                registers return to their reset values. Traffic on the west and
@@ -168,3 +169,64 @@ below.
                                first reset. From then on the ports behave as after any other
                                reset, whatever state the flip-flops and SRAMs started in.
    =========================== ================================================================
+
+6. Key Installs, Setups and Resets
+==================================
+
+A key handle is installed from the cycle in which ``KEY_INSTALL`` writes its key and H until the
+next core reset. A ``SESSION_SETUP`` on a handle that is not installed ends at once with
+``CMD_STATUS.ERROR`` and no action. It does not wait for accepted descriptors to finish, and the
+session's valid bit, state, IV and the error counters stay as they were. An APB reset alone
+changes no handle. This holds from release 1.2. In release 1.1 installed keys survive a core
+reset and a setup is accepted on any handle.
+
+The outcome of each order of install, setup and reset is given below for a key handle h and a
+session s. The pair write is the cycle in which the key and H of h are written together, when
+E(K, 0^128) returns. A core reset clears the core state from its fourth ``clk`` edge
+(specification, section 2.2), and a pair write at one of the first three edges still takes
+place.
+
+.. table::
+
+   ================================ ================================================================
+   Order                            Outcome
+   ================================ ================================================================
+   ``KEY_INSTALL`` of h, then       Both commands end with ``DONE``. Session s is valid with h, and
+   ``SESSION_SETUP`` of s on h      its records use the key and H of the install.
+   ``SESSION_SETUP`` of s on h      The setup ends at once with ``ERROR``. Session s keeps its valid
+   without an install of h since    bit, key handle, IV, sequence number and record offset, so a
+   the last core reset              valid s goes on with its old handle and an invalid s stays
+                                    invalid. Descriptors on either side of the command see the
+                                    same state. This is also the case after power-up, since the
+                                    first reset clears every flag.
+   ``KEY_INSTALL`` of h, core       The setup ends with ``ERROR`` as in the row above, although
+   reset, then ``SESSION_SETUP``    banks 5 and 6 still hold the key and H of h. After a new
+   of s on h                        ``KEY_INSTALL`` of h the setup ends with ``DONE``.
+   Core reset during a              The install ends with ``ERROR``. Banks 5 and 6 keep the old
+   ``KEY_INSTALL`` of h, before     key and H of h, and h is not installed after the reset. This
+   its pair write                   includes a ``CMD`` write accepted while ``rst_n`` is low and a
+                                    reset in the drain before the install.
+   Core reset during a              The install ends with ``ERROR``, or with ``DONE`` where its end
+   ``KEY_INSTALL`` of h, in or      had crossed to the APB side before the reset. Banks 5 and 6
+   after its pair write             hold the new key and H of h, but h is not installed after the
+                                    reset, because the reset clears the flag that the pair write
+                                    set.
+   Core reset during a              The setup ends with ``ERROR``, or with ``DONE`` where its end
+   ``SESSION_SETUP`` of s on h      had crossed to the APB side before the reset. Its action may be
+                                    partly done, but s is invalid after the reset like every
+                                    session, and h is not installed. Session s is set up again
+                                    after a new ``KEY_INSTALL`` of h.
+   APB reset during a               No end is reported (section 5). An install that the core has
+   ``KEY_INSTALL`` of h             taken runs to its end there and h becomes installed, but
+                                    software cannot tell with which key, so it installs h again.
+                                    An install that the core never takes leaves h as it was.
+   APB reset during a               No end is reported. A setup that the core has taken runs there
+   ``SESSION_SETUP`` of s on h      as in the rows above, and is refused if h is not installed. The
+                                    APB reset changes no flag. Software issues the setup again.
+   Both resets during a             No end is reported, and the core side is that of a core reset:
+   ``KEY_INSTALL`` or               h is not installed and s is invalid after the reset.
+   ``SESSION_SETUP``
+   ``KEY_INSTALL`` of h while a     The handle stays installed and s stays valid. Segments of s
+   valid session s uses h           planned after the command use the new key and H (section 3),
+                                    and a later ``SESSION_SETUP`` on h ends with ``DONE``.
+   ================================ ================================================================

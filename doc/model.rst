@@ -54,7 +54,8 @@ A testbench uses ``engine.Engine`` as shown below. A west payload stream is a ``
    ``key_install(handle, key)``        installs a key and derives H = E(K, 0^128)
    ``session_setup(s, handle, iv, q)`` makes session s valid at record offset 0, sequence q
    ``session_close(s)``                makes session s invalid
-   ``core_reset()``                    every session invalid, counters cleared, keys kept
+   ``core_reset()``                    every session invalid, counters cleared, keys kept (from
+                                       release 1.2 no handle installed)
    ``preview(descriptor)``             portions the flow generator must send, without side effects
    ``packet_count(descriptor)``        the descriptor's ``packet_count``, from the same layout
    ``run(descriptor, west)``           takes the pieces from ``west``, returns portions and beats
@@ -63,6 +64,12 @@ A testbench uses ``engine.Engine`` as shown below. A west payload stream is a ``
    ``make_packet(data, user, ...)``    the beats of one piece as the flow generator sends it, with
                                        the split last beat from the lane and the segment end
    =================================== =========================================================
+
+Release 1.2 changes the model through the ECO's patch (``eco/eco1_model.patch``). It keeps an
+installed flag for each handle, which ``key_install`` sets and ``core_reset`` clears, and
+``session_setup`` on a handle that is not installed returns False and changes nothing. A case
+file marks such a setup with ``refused`` (``eco/eco1_cases.patch``), and ``make eco1-model-test``
+checks the patched model against the patched cases.
 
 1.2 Known-Answer Vectors
 ------------------------
@@ -108,7 +115,9 @@ below.
    ============================== ================================================================
    ``whole_records``              one record per segment, then two records in one segment
    ``core_reset``                 a reset inside a piece, a dropped descriptor, a new setup on
-                                  the key installed before the reset
+                                  the key installed before the reset (from release 1.2 that
+                                  setup is refused, and the handle is installed again before an
+                                  accepted setup)
    ``split_record``               one record over segments of 60, 40 and 22 bytes
    ``record_length_change``       a later descriptor's record length applies to new records only
    ``tag_carried``                segments ending on the last plaintext byte and inside the tag

@@ -14,7 +14,10 @@ sessions and places the records into TCP segments. It is one flat hard macro on 
 clocked at 1.0 GHz. Plaintext and segment descriptors enter on the west edge, segments leave on
 the east edge, and configuration uses APB on the south edge. Release 1.1 of the engine is commit
 25e0969, signed off by run R13 (a clean checkout of bc7bad1, whose design and flow it holds) and
-by the release run on 25e0969, which printed SIGNOFF PASS.
+by the release run on 25e0969, which printed SIGNOFF PASS. Release 1.2 (commit
+RELEASE_1_2_COMMIT) adds the key-installed flags of functional ECO 1 (sections 2.2, 5.2 and 9),
+while release 1.1 behaves as before, with installed keys usable across a core reset and a session
+setup accepted on any key handle.
 
 A descriptor describes one TCP segment of one session. The engine walks the segment's wire bytes
 in order: bytes of a record that an earlier segment began, then whole records, then the start of
@@ -37,7 +40,8 @@ The engine contains six units, listed below with their main contents.
    ``ghash_unit``          32-bit digit-serial multiplier by H or H squared
    ``context_controller``  descriptor FIFO, segment planner, AES dispatch, keystream buffer,
                            context banks 0 to 4, context prefetch, write-back and bypass
-   ``key_table``           key bank, hash-subkey bank, key install with H derivation
+   ``key_table``           key bank, hash-subkey bank, key install with H derivation,
+                           key-installed flags
    ``apb_registers``       register file, command and status crossing, interrupt
    ======================= ==================================================================
 
@@ -89,7 +93,8 @@ At power-up the flip-flops and the SRAMs hold unknown values, and the synchroniz
 reset on only from its third edge. Up to that edge the ready and valid outputs are undefined, and
 the flow generator, the segmenter and the APB master must not take them as transfers. The first
 reset brings both domains to the state given below, whatever they held before. The SRAM contents
-are not reset, so a key handle must be installed before it is used.
+are not reset, but the first core reset leaves every key handle not installed, so a handle must be
+installed before a session is set up on it (section 5.2).
 
 The minimum lengths below cover the synchronizers, the pipelines behind them and the command
 handshake between the domains.
@@ -118,15 +123,17 @@ core reset alone has these effects:
   was running is aborted with ``CMD_STATUS.ERROR``;
 * the descriptor FIFO, the planner, the AES cores, the keystream buffer and the builder empty,
   and a segment that was leaving on the east port stops without ``seg_tlast``;
-* installed keys and hash subkeys stay in their banks and remain usable, including the handle of
-  a ``KEY_INSTALL`` that the reset cut (section 5.2);
+* every key handle becomes not installed (the 256 key-installed flip-flops clear). The keys and
+  hash subkeys stay in their banks, also those of a ``KEY_INSTALL`` that the reset cut, but a
+  ``SESSION_SETUP`` on a handle ends with ``ERROR`` until the handle is installed again
+  (section 5.2);
 * the error counters clear, and the APB side sets ``IRQ_STATUS.CORE_RESET``.
 
 An APB access that starts while ``apb_presetn`` is low, or in the first cycles after it rises, is
-held with wait states until the APB side is out of reset. An APB reset alone
-clears the APB registers (``IRQ_ENABLE``, ``IRQ_STATUS``, ``DATA0`` to ``DATA3``, ``SEQ_LO``,
-``SEQ_HI``) and leaves the core and its traffic untouched. A command that had reached the core
-still runs to its end, and a new command waits (``CMD_STATUS.BUSY``) until it has.
+held with wait states until the APB side is out of reset. An APB reset alone clears the APB
+registers (``IRQ_ENABLE``, ``IRQ_STATUS``, ``DATA0`` to ``DATA3``, ``SEQ_LO``, ``SEQ_HI``) and
+leaves the core, its key-installed flags and its traffic untouched. A command that had reached the
+core still runs to its end, and a new command waits (``CMD_STATUS.BUSY``) until it has.
 
 An APB reset cuts every command whose ``CMD`` write completed before the reset ended off from its
 issuer, also one written at the first three edges of the reset. The end of such a command is never
@@ -356,9 +363,10 @@ write-back), runs the command, and then accepts descriptors again. The opcodes a
    ====== ==================== ======================================================================
    1      ``KEY_INSTALL``      key handle h gets the key ``DATA0..DATA3``; H = E(K, 0^128) is computed
                                by an AES core, and the key and H are written to their banks in
-                               the same cycle
-   2      ``SESSION_SETUP``    session s gets key handle h, IV ``DATA0..DATA2`` (12 bytes), sequence
-                               number ``SEQ_HI:SEQ_LO`` and record offset 0, and becomes valid
+                               the same cycle, in which h becomes installed
+   2      ``SESSION_SETUP``    if key handle h is installed, session s gets h, IV ``DATA0..DATA2``
+                               (12 bytes), sequence number ``SEQ_HI:SEQ_LO`` and record offset 0,
+                               and becomes valid; otherwise the command is refused (below)
    3      ``SESSION_READ``     ``DATA0`` = sequence number bits 63:32, ``DATA1`` = bits 31:0,
                                ``DATA2`` = valid (bit 31), key handle (bits 23:16), record length
                                (bits 14:0), ``DATA3`` = record offset P (bits 14:0)
@@ -366,13 +374,20 @@ write-back), runs the command, and then accepts descriptors again. The opcodes a
    5      ``CLEAR_COUNTERS``   the five error counters clear
    ====== ==================== ======================================================================
 
-Any other opcode ends at once with ``ERROR`` set and no action. A command that a core reset
-aborts ends with ``ERROR`` set, and its action may be partly done (an IV written, the session left
-invalid). A ``KEY_INSTALL`` is never partly done, because its two bank writes fall in one cycle.
-The handle keeps its old key and H or holds the new pair, never a mix, so a session set up on it
-produces valid tags under one of the two keys. Software that needs the new key installs it again.
-A command that an APB reset cuts off from its issuer reports no end at all (section 2.2).
-A key install changes the key of every session that uses the handle, from the next descriptor on.
+Any other opcode ends at once with ``ERROR`` set and no action. From release 1.2 a
+``SESSION_SETUP`` on a key handle that is not installed is refused in the same way. It does not
+wait for the accepted descriptors to finish, and the session's valid bit, its banks and the error
+counters stay as they were. A handle is installed from the cycle of its install's two bank writes
+until the next core reset, which clears the flags of all 256 handles. An APB reset leaves the
+flags unchanged.
+
+A command that a core reset aborts ends with ``ERROR`` set, and its action may be partly done (an
+IV written, the session left invalid). A ``KEY_INSTALL`` is never partly done, because its two
+bank writes fall in one cycle. The handle keeps its old key and H or holds the new pair, never a
+mix, and in either case the reset leaves it not installed. Software therefore installs it again
+before it sets a session up on it. A command that an APB reset cuts off from its issuer reports
+no end at all (section 2.2). A key install changes the key of every session that uses the
+handle, from the next descriptor on, and the handle stays installed.
 
 6. Errors
 =========
@@ -587,7 +602,12 @@ wrapper, which holds the chip enable off in shift mode.
    6    ``u_hkey``      hash subkeys, by key handle
    ==== =============== ===============================================================
 
-Session validity is kept in 256 flip-flops, not in a bank, so that ``rst_n`` clears it.
+Session validity is kept in 256 flip-flops of ``context_controller``, and the installed state of
+each key handle in 256 flip-flops of ``key_table``. Neither is kept in a bank, so that ``rst_n``
+clears both through the core reset synchronizer. A key-installed flip-flop is set in the cycle of
+its handle's two bank writes, and the command logic reads the flag of the command's handle when a
+``SESSION_SETUP`` arrives. The flags are a small addition: 256 flip-flops with their write decode
+and one 256-to-1 read multiplexer (ECO1_FIGURE cells after synthesis).
 
 10. Floorplan
 =============

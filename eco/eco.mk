@@ -4,7 +4,7 @@
 
 ECO1          := build/eco1
 ECO1_SRC      := $(ECO1)/src
-ECO1_PATCHES  := eco/eco1_rtl.patch $(wildcard eco/eco1_tb.patch)
+ECO1_PATCHES  := eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco1_model.patch eco/eco1_cases.patch
 ECO1_RESULTS  := $(FLOW_WORK)/results/asap7/tls_record_engine/eco1
 ECO1_LOGS     := $(FLOW_WORK)/logs/asap7/tls_record_engine/eco1
 ECO1_SYNTH    := $(ECO1_RESULTS)/1_2_yosys.v
@@ -16,14 +16,15 @@ ECO1_RTL      := $(patsubst rtl/%,$(CURDIR)/$(ECO1_SRC)/rtl/%,$(FLOW_RTL))
 # Patched copy of the released sources
 # ------------------------------------------------------------------------------
 
-$(STAMPS)/eco1_source.md5: rtl/*.sv tb/*.sv $(ECO1_PATCHES) FORCE
+$(STAMPS)/eco1_source.md5: rtl/*.sv tb/*.sv model/*.py tests/cases/* $(ECO1_PATCHES) FORCE
 	$(content_stamp)
 
 eco1-source: $(ECO1_SRC)/.patched
 
 $(ECO1_SRC)/.patched: $(STAMPS)/eco1_source.md5
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
+	cp -r rtl tb model $(ECO1_SRC)/
+	mkdir -p $(ECO1_SRC)/tests && cp -r tests/cases $(ECO1_SRC)/tests/
 	@for patch in $(ECO1_PATCHES); do \
 	    echo "patch $$patch"; \
 	    patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
@@ -125,3 +126,19 @@ eco1-signoff: eco1
 	    $(MAKE) --no-print-directory $$step $(ECO1_POINTERS) || { echo "FAIL eco1 $$step"; status=1; }; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Bench, coverage and mutants of the patched copy
+# ------------------------------------------------------------------------------
+
+.PHONY: eco1-bench eco1-model-test eco1-rule-on-release
+
+eco1-model-test: eco1-source
+	$(MAKE) -C $(ECO1_SRC)/model test
+
+# The commands run of the patched bench must fail on release 1.1's RTL
+eco1-rule-on-release:
+	tests/eco/rule_on_release.sh build/eco1/rule_on_release
+
+eco1-bench: eco1-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco1_bench

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 # Run as: klayout -zz -r scripts/layout_image.py -rd layout_def=FILE.def -rd layout_png=FILE.png
+# [-rd layout_highlight=PREFIX,PREFIX]
 # Cell sizes come from the platform's LEF files at run time.
 
 import os
@@ -37,6 +38,11 @@ units = [("u_record_builder",     "#2ca02c"),
          ("u_context_controller", "#ff7f0e"),
          ("u_apb_registers",      "#9467bd"),
          ("",                     "#bbbbbb")]
+
+# Cells to show in black ahead of their unit, such as an ECO's (name prefixes,
+# separated by commas: -rd layout_highlight=eco1_,u_top.new_flops)
+highlight = globals().get("layout_highlight", "")
+units = [(prefix, "#000000") for prefix in highlight.split(",") if prefix] + units
 
 layout = pya.Layout()
 layout.dbu = 0.001

@@ -1,0 +1,119 @@
+.. ------------------------------------------------------------------------------
+.. README.rst    functional ECO 1 patches and bench cases
+.. ------------------------------------------------------------------------------
+
+=================
+Functional ECO 1
+=================
+
+1. Files
+========
+
+Release 1.1's RTL, testbench, model and case files stay as they are, so that ``make`` rebuilds
+release 1.1's database. Functional ECO 1 is the set of patches below, which ``make eco1-source``
+applies to a copy under ``build/eco1/src``. The copy is synthesized with the release's settings
+in the flow variant ``eco1``, and ``eco1_insert.py`` copies the changed logic into release 1.1's
+final database (specification, section 11.3). The files are listed below.
+
+.. table::
+
+   ================================ ================================================================
+   File                             Contents
+   ================================ ================================================================
+   ``eco1_rtl.patch``               key-installed flags in ``key_table``, refused setup in the
+                                    command sequencer of ``context_controller``
+   ``eco1_tb.patch``                bench and its model of the keys, new cases in existing runs
+   ``eco1_model.patch``             reference model: installed flags, refused setup
+   ``eco1_cases.patch``             the ``core_reset`` layout case with a refused setup
+   ``tls_record_engine_eco1.json``  design file of the patched copy
+   ``eco.mk``                       copy, synthesis, insertion, route, views and sign-off targets
+   ``eco1_insert.py``               cone copy, sweep, placement, clock leaves and scan stitching
+   ================================ ================================================================
+
+2. Bench
+========
+
+ECO 1 gives every key handle an installed flag in ``key_table``. A ``KEY_INSTALL`` sets the flag of
+its handle in the cycle of its two bank writes, and every core reset clears all 256 flags, while the
+banks keep their keys. A ``SESSION_SETUP`` on a handle whose flag is clear ends at once with
+``CMD_STATUS.ERROR`` and no action, so the session's valid bit, its state and IV words and the
+counters stay as they were. An APB reset alone leaves the flags as they are.
+
+The model keeps the flags in ``key_installed``, beside ``key_known``, which still tells whether the
+bench knows the pair in the banks. ``key_install`` sets a flag and ``reset_core`` clears them all.
+Every setup of the bench expects ``DONE`` when the model's flag is set and ``ERROR`` otherwise, and
+a refused setup leaves the model's session unchanged. After every core reset the reset runs install
+handles 77 and 78 again before a session is set up on them.
+
+The runs that carry the new cases are listed below.
+
+.. table::
+
+   ============== ==========================================================================
+   Run            New case
+   ============== ==========================================================================
+   commands       ``SESSION_SETUP`` on handle 79, which is never installed, of invalid
+                  session 73 and of live session 60 inside a record of 300 bytes. Both end
+                  with ``ERROR``, ``SESSION_READ`` returns the old state, the two
+                  descriptors of session 73 are dropped and counted (one without a packet),
+                  and session 60 finishes its record with its old key, IV and sequence
+                  number. Then ``KEY_INSTALL`` of session 60's handle inside its next
+                  record, which goes on with the new key, and a setup of session 74 on the
+                  same handle, which is accepted. The random rounds also set up idle
+                  sessions on handle 79, and on handles 4 and 5 before their first install,
+                  and these setups are refused as well
+   reset_core     DR-7 with setups on handles 77 and 78 refused after the reset and the
+                  sessions' descriptors dropped, then both handles installed again and the
+                  sessions set up. In the ``KEY_INSTALL`` sweep a setup on handle 77 after
+                  each reset ends with ``ERROR`` and the session's next descriptor is
+                  dropped, except after an install written once the reset had ended, whose
+                  key the session then uses. In the ``SESSION_SETUP`` sweep a setup written
+                  after the reset ends with ``ERROR``. Then ``rst_n`` with its third edge in
+                  each ``clk`` cycle from two cycles before a ``SESSION_SETUP`` reaches the
+                  core to two cycles after its end, as ``desc_ready`` shows them, each point
+                  followed by a refused setup
+   reset_apb      every setup on handle 77 after a point of the ``KEY_INSTALL`` and
+                  ``SESSION_SETUP`` sweeps is accepted, so the flag is kept through the APB
+                  reset. In a sweep over a ``SESSION_SETUP`` of session 150 on handle 79,
+                  every 7.917 ns, a setup written after the reset ends with ``ERROR``, a cut
+                  one reports no end, and session 150 keeps its state and traffic
+   reset_both     in the ``KEY_INSTALL`` sweep the setup after each point is refused, or,
+                  where the install ran after the resets, accepted with a whole pair in the
+                  handle (the new or the zero key). In the ``SESSION_SETUP`` sweep a setup
+                  written after the resets ends with ``ERROR``
+   ============== ==========================================================================
+
+The statements of the testbench description (``tb/README.rst``, sections 1 to 3) on keys that stay valid through a core reset now hold for an APB
+reset alone. The probe of SR-5, which looks for the old or the new key and H after a cut
+``KEY_INSTALL``, is made only where the setup on the handle is accepted, that is after an APB reset
+and after an install that ran after both resets. After a core reset the pair in the banks can no
+longer be reached, so the sweep point checks the refused setup instead.
+
+Three released runs were trimmed to keep the twelve runs under 40 s. After a core reset in a sweep
+only session 150 is set up again and checked with traffic, and session 151 returns at the end of
+the sweep. The ``SESSION_READ`` sweep steps 1.833 ns instead of 0.917 ns, and the resets over the
+counter snapshot handshake step 1.833 ns (38 points instead of 76).
+
+The bench leaves the following uncovered:
+
+* the flag is seen only through setups, so an install cut by a core reset after its bank writes
+  cannot be told from one cut before them, which leaves the flag clear as well;
+* the resets in each cycle of a ``SESSION_SETUP`` are made on an idle engine, and the sweep with
+  traffic steps 3.917 ns;
+* with both resets together, a setup after an install that was cut off from its issuer is taken as
+  either refused or accepted.
+
+3. The Rule on Release 1.1
+==========================
+
+The ``commands`` run carries the new rule. ``make eco1-rule-on-release``
+(``tests/eco/rule_on_release.sh``) builds the patched bench against release 1.1's RTL with the
+sign-off command's Verilator options and runs ``commands`` with its plusargs from
+``design.json``. It passes only when that run fails on the refused setup, and it fails when the
+run passes or cannot be built. On release 1.1's RTL the run ends as follows.
+
+.. code-block:: text
+
+   ERROR commands t=13737.571ns cycle=13738: SESSION_SETUP of session 73 on handle 79 without an installed key ends with CMD_STATUS 010, expected ERROR
+   ERROR commands t=13957.879ns cycle=13958: SESSION_READ of session 73: valid 1, expected 0
+   BENCH FAIL commands: 131 errors
