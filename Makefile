@@ -80,11 +80,14 @@ SIGNOFF_OUT := build/signoff/tls_record_engine
 
 .PHONY: scan-shift xcheck xcheck-rtl slvt-share clock-report check-final signoff eco-footprint-test eco-scratch-test
 
+SCAN_WORK   ?= build/scan
+XCHECK_WORK ?= build/xcheck
+
 scan-shift:
-	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --work $(SCAN_WORK)
 
 xcheck:
-	python3 tests/xcheck/run_xcheck.py --out build/xcheck $(NETLIST)
+	python3 tests/xcheck/run_xcheck.py --out $(XCHECK_WORK) $(NETLIST)
 
 xcheck-rtl:
 	python3 tests/xcheck/run_xcheck.py --out build/xcheck --rtl

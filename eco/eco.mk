@@ -111,7 +111,8 @@ ECO1_CONFIG      := signoff/tls_record_engine_eco1.toml
 ECO1_VIEWS       := build/views_eco1
 ECO1_SIGNOFF_OUT := build/signoff/tls_record_engine_eco1
 ECO1_POINTERS     = FLOW_RESULTS=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
-                    REPORTS=build/reports_eco1 NETLIST=$(ECO1_RESULTS)/6_final.v CHAINS=$(ECO1_CHAINS)
+                    REPORTS=build/reports_eco1 NETLIST=$(ECO1_RESULTS)/6_final.v CHAINS=$(ECO1_CHAINS) \
+                    SCAN_WORK=build/scan_eco1 XCHECK_WORK=build/xcheck_eco1
 
 eco1-views:
 	$(MAKE) --no-print-directory views $(ECO1_POINTERS)
