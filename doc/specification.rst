@@ -747,6 +747,43 @@ R16 it routed 126 nets with no router violation in 515 s and kept the wires of t
 but sign-off found 15 corner-to-corner spacing markers on M2 and M3 next to the new wires,
 which the scratch session's router had not reported (it ended with no violation).
 
+11.3 Functional ECO 1
+---------------------
+
+Release 1.2 is made as a functional ECO on release 1.1's final database, so that release 1.1's
+RTL and scripts stay as they are and ``make`` still rebuilds its database. The patches in
+``eco/`` are applied to a copy of the sources under ``build/eco1/src``, and the copy is
+synthesized with the release's settings in the flow variant ``eco1``. That netlist is the
+ECO's synthesized netlist for sign-off (``signoff/tls_record_engine_eco1.toml``).
+
+``eco/eco1_insert.py`` then changes the released database in the steps below.
+
+1. Registers are matched by name. A register is changed when its next-state cone in the new
+   netlist reads a new register, since the new flops hold the only new state. The script stops
+   if a macro input, an output port or a clock gate's enable reads a new register. In ECO 1
+   the 256 key-installed flops are new, and ``command_state[1]``, ``command_state[5]`` and
+   ``command_error`` of the command sequencer are changed.
+2. The cone of each changed and new register is copied from the new netlist as new cells
+   (``eco1_g*``) and nets (``eco1_n*``). It reads the released nets at register outputs, macro
+   outputs and ports. The new flops become SDFH scan flops under their synthesized names.
+   Gates that are left without a load are swept.
+3. The fillers are removed. Each new cell starts at the mean position of its neighbours and is
+   legalized with every other cell locked, and the script stops if a start cell moves.
+4. The new flops are grouped by 16 into clock leaves. Each group gets a new BUFx12 leaf buffer
+   (``eco1_clkbuf_leaf_*``) at its centre, whose input joins the parent net of the nearest
+   free leaf of the register tree, as the tree step places leaf buffers at their sinks. A free
+   leaf is driven by a buffer, clocks flops only (besides the tree's dummy loads) and has no
+   clock gate above it. A parent net takes at most four new leaves.
+5. Each of the eight ``clk`` chains takes 32 new flops, at the link where they add the least
+   wire, and the chain file is written anew (``scan_chains_cts.txt`` of the variant).
+6. Every net whose pins changed loses its wires and global routes.
+
+The route ECO of section 11.2 then runs unchanged in the variant. It extracts the routed wires,
+swaps flavours for setup, repairs slew, setup and hold with new or resized cells, places only
+those, routes the design again from the kept global routes and new ones, and swaps again on the
+new wires. The variant's finish, GDS, views (``build/views_eco1``), sign-off and the project's
+own checks follow (``make eco1-signoff``, run by ``make signoff`` after release 1.1's).
+
 12. Test
 ========
 
