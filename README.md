@@ -59,6 +59,22 @@ a failing test. One change since: a SESSION_READ result is loaded into `DATA0` t
 the command finishes, with `BUSY`, instead of when the acknowledge arrives, after the `commands`
 run with `apb_pclk` sliding against `clk` read the result while `BUSY` was set (commit `d2506db`).
 
+## Release 1.2
+
+@@REL12
+
+## Interface change of release 1.2
+
+Release 1.2 changes the interface of release 1.1. The engine keeps a key-installed flag for each
+of the 256 key handles, which `KEY_INSTALL` sets and every core reset (`rst_n`) clears, and a
+`SESSION_SETUP` on a handle whose flag is clear ends at once with `CMD_STATUS.ERROR` and changes
+nothing. Installed keys therefore no longer survive a core reset, although the key banks keep
+their contents. After every core reset, chip software must install every key handle again
+before it sets a session up on it, and a setup that ends with `ERROR` means that its handle is
+not installed. An APB reset alone leaves the flags as they were. Ports, registers, the other
+commands, descriptors, latencies and the block rate are those of release 1.1 (TLS Record Engine
+Integration Notes, section 8, and TLS Record Engine Interface Behaviour, section 6).
+
 ## Release 1.1
 
 Release 1.1 is commit `25e0969`. Its design and flow are those of commit `bc7bad1`, from whose
@@ -157,11 +173,16 @@ power and IR drop as such).
 ## Use
 
     make test          # unit tests, reference-model vectors, sign-off design, bench, coverage, mutants,
-                       # and the proof that mutant 5 is silent (make mutant-proof)
+                       # the proof that mutant 5 is silent (make mutant-proof), and the same for
+                       # ECO 1's patched copy (eco1-model-test, eco1-rule-on-release, eco1-bench)
     make ci            # test, then the flow through placement, its checks and the early sign-off
     make final         # synthesis to GDS into build/flow (FLOW_WORK sets another folder)
     make eco           # the route ECO alone, on the detailed-routed database
-    make signoff       # make final, the whole sign-off run, then the project's own checks
+    make signoff       # make final, the whole sign-off run, then the project's own checks, for
+                       # release 1.1 and then for ECO 1 (make eco1-signoff)
+    make eco1-source   # the eco/ patches applied to a copy of the sources in build/eco1/src
+    make eco1          # ECO 1 on the released final database to its own GDS (variant eco1)
+    make eco1-signoff  # make eco1, its views in build/views_eco1, its sign-off and own checks
     make eco-footprint-test  # the route ECO's swap check on a flavour swap and an outline change
     make eco-scratch-test    # the route ECO's scratch route and wire check on the flow's small
                              # example block (gcd): must pass on its result, fail on a bad one
@@ -186,5 +207,5 @@ The test command of continuous integration is `make ci` (`.ci/run`).
 
 Tools the project needs, used where they are installed: `signoff` (the sign-off command; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), the ASAP7
-platform of the flow, Verilator 5, Icarus Verilog 13, KLayout (pictures) and Python 3. `build/`
+platform of the flow, Verilator 5, Icarus Verilog 13, KLayout (pictures), GNU patch and Python 3. `build/`
 is written by every target; it may be a link to a scratch disk.
