@@ -172,4 +172,10 @@ covers it. Severity is given as in section 1.
                   SESSION_SETUP cuts the command off from      reset by rst_n alone. A command that the     reset_both
                   software, and could clear a flag or stop the core has taken runs to its end, and software
                   command in the core.                         issues it again.
+   E1-10 high     The flag of the command's handle, read       The flag is read into a flop every cycle,    run R19 (the fault);
+                  through the 256-to-1 multiplexer straight    and the sequencer tests that flop in the     placement estimate
+                  into the command sequencer, missed setup by  first cycle of the setup's drain. The        of the fix (+6 ps);
+                  87 ps at SS after the route in run R19, and  padding is 2 sites (densest bin 88%).        no routed run yet
+                  by 74 to 441 ps on the placement estimate
+                  with 0 to 8 sites of padding.
    ===== ======== ============================================ ============================================ ========================

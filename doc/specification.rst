@@ -375,8 +375,9 @@ write-back), runs the command, and then accepts descriptors again. The opcodes a
    ====== ==================== ======================================================================
 
 Any other opcode ends at once with ``ERROR`` set and no action. From release 1.2 a
-``SESSION_SETUP`` on a key handle that is not installed is refused in the same way. It does not
-wait for the accepted descriptors to finish, and the session's valid bit, its banks and the error
+``SESSION_SETUP`` on a key handle that is not installed is refused with ``ERROR`` set and no
+action in the first cycle of its drain, one cycle after the core takes it. It does not wait for
+the accepted descriptors to finish, and the session's valid bit, its banks and the error
 counters stay as they were. A handle is installed from the cycle of its install's two bank writes
 until the next core reset, which clears the flags of all 256 handles. An APB reset leaves the
 flags unchanged.
@@ -605,8 +606,10 @@ wrapper, which holds the chip enable off in shift mode.
 Session validity is kept in 256 flip-flops of ``context_controller``, and the installed state of
 each key handle in 256 flip-flops of ``key_table``. Neither is kept in a bank, so that ``rst_n``
 clears both through the core reset synchronizer. A key-installed flip-flop is set in the cycle of
-its handle's two bank writes, and the command logic reads the flag of the command's handle when a
-``SESSION_SETUP`` arrives. The flags are a small addition: 256 flip-flops with their write decode
+its handle's two bank writes. The flag of the command's handle is read through a 256-to-1
+multiplexer into one more flip-flop every cycle, and the command logic tests that flip-flop in
+the first cycle of a ``SESSION_SETUP``'s drain, so that no path runs from the handle through the
+multiplexer into the command sequencer. The flags are a small addition: 256 flip-flops with their write decode
 and one 256-to-1 read multiplexer (ECO1_FIGURE cells after synthesis).
 
 10. Floorplan
@@ -761,21 +764,27 @@ ECO's synthesized netlist for sign-off (``signoff/tls_record_engine_eco1.toml``)
 1. Registers are matched by name. A register is changed when its next-state cone in the new
    netlist reads a new register, since the new flops hold the only new state. The script stops
    if a macro input, an output port or a clock gate's enable reads a new register. In ECO 1
-   the 256 key-installed flops are new, and ``command_state[1]``, ``command_state[5]`` and
+   the 256 key-installed flops and the flop that holds the flag of the command's handle are
+   new, and ``command_state[1]``, ``command_state[3]``, ``command_state[5]`` and
    ``command_error`` of the command sequencer are changed.
 2. The cone of each changed and new register is copied from the new netlist as new cells
    (``eco1_g*``) and nets (``eco1_n*``). It reads the released nets at register outputs, macro
    outputs and ports. The new flops become SDFH scan flops under their synthesized names.
    Gates that are left without a load are swept.
 3. The fillers are removed. Each new cell starts at the mean position of its neighbours and is
-   legalized with every other cell locked, and the script stops if a start cell moves.
-4. The new flops are grouped by 16 into clock leaves. Each group gets a new BUFx12 leaf buffer
+   legalized with every other cell locked and 2 free sites on each side, and the script stops
+   if a start cell moves. Without padding the new cells filled a 10 um bin to 98% and could not
+   be routed (run R18). With 8 sites, and the flag read straight into the command sequencer,
+   setup missed by 87 ps after the route (run R19). With 2 sites and the flag read into a flop,
+   the densest bin holds 88% and the new paths met setup by 6 ps on the placement estimate;
+   no routed run has used these yet (``runs/eco1_r18.rst``, section 5).
+4. The new flops are grouped into clock leaves of 16 or fewer, of nearly equal size. Each group gets a new BUFx12 leaf buffer
    (``eco1_clkbuf_leaf_*``) at its centre, whose input joins the parent net of the nearest
    free leaf of the register tree, as the tree step places leaf buffers at their sinks. A free
    leaf is driven by a buffer, clocks flops only (besides the tree's dummy loads) and has no
    clock gate above it. A parent net takes at most four new leaves.
-5. Each of the eight ``clk`` chains takes 32 new flops, at the link where they add the least
-   wire, and the chain file is written anew (``scan_chains_cts.txt`` of the variant).
+5. Each of the eight ``clk`` chains takes 32 or 33 new flops, at the link where they add the
+   least wire, and the chain file is written anew (``scan_chains_cts.txt`` of the variant).
 6. Every net whose pins changed loses its wires and global routes.
 
 The route ECO of section 11.2 then runs unchanged in the variant. It extracts the routed wires,

@@ -35,7 +35,8 @@ final database (specification, section 11.3). The files are listed below.
 
 ECO 1 gives every key handle an installed flag in ``key_table``. A ``KEY_INSTALL`` sets the flag of
 its handle in the cycle of its two bank writes, and every core reset clears all 256 flags, while the
-banks keep their keys. A ``SESSION_SETUP`` on a handle whose flag is clear ends at once with
+banks keep their keys. A ``SESSION_SETUP`` on a handle whose flag is clear ends without draining
+with
 ``CMD_STATUS.ERROR`` and no action, so the session's valid bit, its state and IV words and the
 counters stay as they were. An APB reset alone leaves the flags as they are.
 

@@ -18,7 +18,7 @@
      );
  
      // ------------------------------------------------------------------------------
-@@ -847,11 +849,15 @@
+@@ -847,11 +849,16 @@
      // ------------------------------------------------------------------------------
  
      logic command_known;
@@ -28,21 +28,25 @@
  
      assign command_known = (command_opcode >= OP_KEY_INSTALL) & (command_opcode <= OP_CLEAR_COUNTERS);
  
-+    // A setup on a handle without an installed key ends at once with ERROR
++    // A setup on a handle without an installed key ends with ERROR in the first
++    // cycle of its drain, before anything has been done
 +    assign setup_refused = (command_opcode == OP_SESSION_SETUP) & ~handle_installed;
 +
      // Every accepted descriptor must have left the builder before the command runs
      assign drained = desc_fifo_empty
                     & (plan_state == PLAN_IDLE)
-@@ -870,7 +876,7 @@
-         end else begin
-             case (command_state)
-                 COMMAND_IDLE: begin
--                    if (command_valid && command_known) begin
-+                    if (command_valid && command_known && !setup_refused) begin
-                         command_error <= 1'b0;
-                         command_state <= COMMAND_DRAIN;
-                     end else if (command_valid) begin
+@@ -879,7 +886,10 @@
+                     end
+                 end
+                 COMMAND_DRAIN: begin
+-                    if (drained) begin
++                    if (setup_refused) begin
++                        command_error <= 1'b1;
++                        command_state <= COMMAND_DONE;
++                    end else if (drained) begin
+                         command_state <= COMMAND_FLUSH;
+                     end
+                 end
 --- a/rtl/key_table.sv
 +++ b/rtl/key_table.sv
 @@ -25,7 +25,10 @@
@@ -52,15 +56,16 @@
 -    output logic         install_done
 +    output logic         install_done,
 +
-+    // Installed flag of the install handle
++    // Installed flag of the install handle, a cycle after the handle
 +    output logic         handle_installed
  );
  
      // ------------------------------------------------------------------------------
-@@ -77,6 +80,24 @@
+@@ -76,6 +79,33 @@
+         end
      end
  
-     // ------------------------------------------------------------------------------
++    // ------------------------------------------------------------------------------
 +    // Installed flags
 +    // ------------------------------------------------------------------------------
 +
@@ -76,9 +81,17 @@
 +        end
 +    end
 +
-+    assign handle_installed = key_installed[install_handle];
++    // The 256-to-1 read ends at a flop, so that the command sequencer reads one
++    // flop in its drain state rather than the whole multiplexer after the key
++    // handle's crossing flops.
++    always_ff @(posedge clk) begin
++        if (rst) begin
++            handle_installed <= 1'b0;
++        end else begin
++            handle_installed <= key_installed[install_handle];
++        end
++    end
 +
-+    // ------------------------------------------------------------------------------
+     // ------------------------------------------------------------------------------
      // Bank 5, keys
      // ------------------------------------------------------------------------------
- 

@@ -20,10 +20,13 @@ gds   = "build/flow/results/asap7/tls_record_engine/eco1/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/tls_record_engine/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_context_controller.u_key_table.key_installed*", "eco1_clkbuf_leaf_*",
-          "_106920_", "_106921_", "_106922_", "_106923_", "_106924_", "place4709",
-          "_108040_", "_108041_", "_108042_", "_108043_", "_108044_", "_108051_", "_108052_"]
-reason = "The 256 key-installed flops are new sinks of the tree, on 16 new leaf buffers (eco1_clkbuf_leaf_*) hung beside free leaves of the register tree. The 13 cells named by number are the gates of the old next-state cones of command_state[1], command_state[5] and command_error that the ECO left without a load and swept (eco/eco1_insert.py, report 5_0_eco1_insert.rpt)."
+except = ["u_context_controller.u_key_table.key_installed*", "u_context_controller.u_key_table.handle_installed*",
+          "eco1_clkbuf_leaf_*",
+          "_106920_", "_106921_", "_106922_", "_106923_", "_106924_", "_108019_", "_108020_", "_108021_",
+          "_108022_", "_108023_", "_108024_", "_108025_", "_108026_", "_108027_", "_108028_", "_108029_",
+          "_108040_", "_108041_", "_108042_", "_108043_", "_108044_", "_108051_", "_108052_", "place4709",
+          "place5352", "place6850", "place6873"]
+reason = "The 256 key-installed flops and the flop that holds the flag of the command's handle are new sinks of the tree, on 17 new leaf buffers (eco1_clkbuf_leaf_*) hung beside free leaves of the register tree. The 27 cells named by number are the gates of the old next-state cones of command_state[1], command_state[3], command_state[5] and command_error that the ECO left without a load and swept (eco/eco1_insert.py, report 5_0_eco1_insert.rpt)."
 
 # ------------------------------------------------------------------------------
 # Targets of the ECO
