@@ -284,8 +284,8 @@ From release 1.2 the engine keeps a key-installed flag for each of the 256 key h
 ``KEY_INSTALL`` sets and every core reset clears. This is an interface change from release 1.1, in
 which installed keys were kept across a core reset and a ``SESSION_SETUP`` was accepted on any
 handle. After every core reset, chip software must install every handle again before it sets a
-session up on it, since a ``SESSION_SETUP`` on a handle that is not installed ends without draining with
-``CMD_STATUS.ERROR`` and changes nothing. The key banks still hold their words after the reset, but
+session up on it, since a ``SESSION_SETUP`` on a handle that is not installed ends without
+draining, with ``CMD_STATUS.ERROR``, and changes nothing. The key banks still hold their words after the reset, but
 a setup on those handles is refused until a new install. A ``SESSION_SETUP`` that ends with
 ``ERROR`` therefore means that its handle is not installed. This also holds where a core reset
 aborted the setup, because the reset clears every flag. An APB reset alone leaves the flags as they

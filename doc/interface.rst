@@ -175,8 +175,7 @@ below.
 
 A key handle is installed from the cycle in which ``KEY_INSTALL`` writes its key and H until the
 next core reset. A ``SESSION_SETUP`` on a handle that is not installed ends in the first cycle of
-its drain with
-``CMD_STATUS.ERROR`` and no action. It does not wait for accepted descriptors to finish, and the
+its drain with ``CMD_STATUS.ERROR`` and no action. It does not wait for accepted descriptors to finish, and the
 session's valid bit, state, IV and the error counters stay as they were. An APB reset alone
 changes no handle. This holds from release 1.2. In release 1.1 installed keys survive a core
 reset and a setup is accepted on any handle.

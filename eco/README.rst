@@ -35,10 +35,9 @@ final database (specification, section 11.3). The files are listed below.
 
 ECO 1 gives every key handle an installed flag in ``key_table``. A ``KEY_INSTALL`` sets the flag of
 its handle in the cycle of its two bank writes, and every core reset clears all 256 flags, while the
-banks keep their keys. A ``SESSION_SETUP`` on a handle whose flag is clear ends without draining
-with
-``CMD_STATUS.ERROR`` and no action, so the session's valid bit, its state and IV words and the
-counters stay as they were. An APB reset alone leaves the flags as they are.
+banks keep their keys. A ``SESSION_SETUP`` on a handle whose flag is clear ends without draining,
+in the first cycle of its drain, with ``CMD_STATUS.ERROR`` and no action, so the session's valid
+bit, its state and IV words and the counters stay as they were. An APB reset alone leaves the flags as they are.
 
 The model keeps the flags in ``key_installed``, beside ``key_known``, which still tells whether the
 bench knows the pair in the banks. ``key_install`` sets a flag and ``reset_core`` clears them all.
@@ -94,6 +93,11 @@ Three released runs were trimmed to keep the twelve runs under 40 s. After a cor
 only session 150 is set up again and checked with traffic, and session 151 returns at the end of
 the sweep. The ``SESSION_READ`` sweep steps 1.833 ns instead of 0.917 ns, and the resets over the
 counter snapshot handshake step 1.833 ns (38 points instead of 76).
+
+With the RTL patch's flag read into a flop, control mutant 92 (``fits_span`` in the record
+builder) survives. It is equivalent, since its term only counts at a record's first block, where
+no data job exists, but the sign-off command's proof ran out of its 17 s budget on the larger
+design. The same proof, given 400 s outside the command, ended proved in 17.7 s.
 
 The bench leaves the following uncovered:
 

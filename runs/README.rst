@@ -47,7 +47,7 @@ R7 to R9 give the sign-off figures of the routed design with propagated clocks
 and extracted parasitics, its worst hold slack over all corners, the router markers that
 sign-off judges (R8's came from wires that its ECO's extraction had rewritten), and the cell area
 with hold and tree buffers. R15's and R16's DRC figure is the routing check's markers and the layout deck's judged markers
-together (R15: 303 and 68; R16: 48 and 15). ``signoff.csv`` is written by the sign-off command
+together (R15: 303 and 68; R16: 48 and 15). R18's DRC figure is its detailed router's count when it was stopped. ``signoff.csv`` is written by the sign-off command
 (``--record``) and holds R13's main figures, since R15 and R16 failed sign-off. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
 of 35,561 um².
 
@@ -73,6 +73,9 @@ of 35,561 um².
    R13   GDS (sign-off)   +7.4 ps    0         +7 ps  0                         0      10,636
    R15   GDS (sign-off)   +11.4 ps   0         +6 ps  0                         371    10,636
    R16   GDS (sign-off)   +11.3 ps   0         +6 ps  0                         63     10,636
+   R17   GDS (sign-off)   +7.4 ps    0         +7 ps  0                         0      10,636
+   R18   detailed route   n/a        n/a       n/a    0                         855    n/a
+   R19   GDS (sign-off)   -87.1 ps   -167 ps   -6 ps  0                         0      10,842
    ===== ================ ========== ========= ====== ========================= ====== ===========
 
 P4 reproduced P3 bit for bit, with equal database checksums from the floorplan on. Global
@@ -174,6 +177,21 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
          build folder                 SIGNOFF FAIL (routing, drc) on 48 corner-spacing
                                       markers next to the new wires; the full route
                                       stays the default
+   R17   route ECO to GDS in R15's    ``make signoff`` of a82d875: release 1.1 rebuilt  ``eco1_r18.rst``
+         build folder                 as the start of ECO 1 (stages to the detailed
+                                      route from R15's clean checkout, equal content
+                                      stamps); SIGNOFF PASS, 29 passed, own checks
+                                      pass; R13's figures
+   R18   functional ECO 1 on R17's    ``make eco1-signoff`` of c1ddeab: 1,287 cells     ``eco1_r18.rst``
+         final database               added, 13 swept; the detailed route stopped in
+                                      its ninth pass with 855 violations, all where
+                                      the unpadded new cells filled a bin to 98%
+   R19   functional ECO 1 on R17's    ``make eco1-signoff`` of a08f3dc, new cells       ``eco1_r18.rst``
+         final database               legalized with 8 sites of padding: route
+                                      clean; SIGNOFF FAIL (setup -87.1 ps on the
+                                      flags' read path, hold -5.8 ps, 40 slew pins,
+                                      one resized cell moved, 384 GHASH registers
+                                      undecided in equiv); own checks pass
    ===== ============================ ================================================ ===============================
 
 3. Run P8

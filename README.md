@@ -61,13 +61,51 @@ run with `apb_pclk` sliding against `clk` read the result while `BUSY` was set (
 
 ## Release 1.2
 
-@@REL12
+Release 1.2 is functional ECO 1: 256 key-installed flags, and a `SESSION_SETUP` on a handle not
+installed since the last core reset ends with `ERROR` (interface change below). It is made on
+release 1.1's final database, so that release 1.1 still rebuilds exactly and stays signed off.
+The RTL, testbench, model and case changes are patches in `eco/` that `make` applies to a copy
+under `build/eco1/src`. The copy is synthesized with the release's settings, and
+`eco/eco1_insert.py` copies the changed registers' cones into the released database, sweeps the
+dead gates, places only the new cells, gives the new flops 16 new leaf buffers of the register
+tree and stitches 32 of them into each `clk` chain. The release's route ECO then repairs, routes
+and fills (specification section 11.3, `runs/eco1_r18.rst`). It has its own sign-off
+configuration, `signoff/tls_record_engine_eco1.toml`, with the same limits, a `[frozen]` table
+whose start is release 1.1's final database, and its own targets. The `commands` run carries the
+new rule, and `make eco1-rule-on-release` shows that it fails on release 1.1's RTL.
+
+Release 1.2 is not declared: the ECO is not signed off. Run R19, `make eco1-signoff` of
+`a08f3dc` on the final database of run R17 (release 1.1 rebuilt), reached the GDS with a clean
+route and printed SIGNOFF FAIL, failing slack, electrical, frozen, goals and equiv. Its figures
+beside release 1.1's (R17, equal to R13's) are listed below.
+
+| Figure | Release 1.1 (R17) | ECO 1 (R19) |
+|---|---|---|
+| Setup at SS | +7.4 ps | -87.1 ps, 3 endpoints (key handle through the flags' read to `command_state`) |
+| Hold at FF | +6.7 ps | -5.8 ps, 2 scan inputs of new flops |
+| Slew | met | 40 inputs of new gates over 320 ps, worst 355.1 ps |
+| Cells | 73,199 placed | 1,336 added, 13 removed, 4 resized, 1 moved (frozen figures) |
+| Die | 37,287.8 um2 | 37,287.8 um2, outline, pins and pin order unchanged |
+| Power, IR drop | 74.9 mW, VSS 1.72% | 75.6 mW, VSS 1.72% |
+| Clock at SS | skew 74.5 ps, max 422.3 ps | skew 79.4 ps, max 427.3 ps (a new flop) |
+| Routing, DRC, LVS | clean | clean |
+| Equivalence | proved | 384 GHASH registers undecided against the new synthesis; `rtl` and `gatesim` pass |
+
+The scan shift through all nine chains with the new flops, the four-state reset simulation, the
+SLVT share (4.26%), the floorplan check and the views check passed on R19, and its LEF view
+equals release 1.1's. Since R19, the flag of the command's handle is read into a flop and
+tested in the first cycle of the setup's drain, the new cells are legalized with 2 sites of
+padding (R19 used 8, R18 none and could not be routed), and the new flops are split evenly over
+leaves and chains. On the placement estimate the ECO's worst setup is then +5.8 ps, against
+-441.4 ps in R19's placement. No routed run, no sign-off and no release run has used these
+changes, and the ECO's views and `runs/signoff.csv` row are not committed yet
+(`runs/eco1_r18.rst`).
 
 ## Interface change of release 1.2
 
 Release 1.2 changes the interface of release 1.1. The engine keeps a key-installed flag for each
 of the 256 key handles, which `KEY_INSTALL` sets and every core reset (`rst_n`) clears, and a
-`SESSION_SETUP` on a handle whose flag is clear ends at once with `CMD_STATUS.ERROR` and changes
+`SESSION_SETUP` on a handle whose flag is clear ends without draining, with `CMD_STATUS.ERROR`, and changes
 nothing. Installed keys therefore no longer survive a core reset, although the key banks keep
 their contents. After every core reset, chip software must install every key handle again
 before it sets a session up on it, and a setup that ends with `ERROR` means that its handle is
@@ -86,8 +124,10 @@ change the tree) and documents. The release run, `signoff run signoff/tls_record
 among them); frozen, antenna, levels and faults not applicable. The commits after `25e0969`
 add a route of only the changed nets to the route ECO, behind the setting
 `tls_eco::route_scope` whose default, `full`, keeps R13's route, with its wire check, its test
-on a small block (`make eco-scratch-test`) and documents. `make signoff` has not been run on
-them with that default; runs R15 and R16 ran them with the other setting and failed sign-off
+on a small block (`make eco-scratch-test`) and documents, and then ECO 1, which changes no file
+of release 1.1's flow stages. Run R17, `make signoff` of `a82d875` in the build folder of R15's
+clean checkout (equal content stamps up to the detailed route), reproduced R13's figures and
+printed SIGNOFF PASS; runs R15 and R16 ran the other route setting and failed sign-off
 (below).
 
 Release 1.0 was commit `627d568`. Its design and flow are those of commit `b36c73b`, from whose
@@ -99,8 +139,11 @@ applicable.
 
 ## Closed and open
 
-The engine is signed off: run R13, `make signoff` from a clean checkout of commit `bc7bad1`,
-reached the GDS and printed SIGNOFF PASS, and the project's own checks passed on it.
+Release 1.1 is signed off: run R13, `make signoff` from a clean checkout of commit `bc7bad1`,
+reached the GDS and printed SIGNOFF PASS, and the project's own checks passed on it. Run R17
+rebuilt it as the start of ECO 1 with R13's figures, SIGNOFF PASS and passing own checks
+(`runs/eco1_r18.rst`). Release 1.2, ECO 1, is not signed off and not released (section Release
+1.2 above).
 
 Closed: specification (`doc/specification.rst`), interface behaviour (`doc/interface.rst`),
 review table (`doc/design_review.rst`), integration notes for the chip team
@@ -137,8 +180,12 @@ A tree-stage trial cloned the clock gates by region and moved them towards the r
 (`runs/clock_gates_trial.rst`). Neither shortened the insertion delay or removed the delay
 buffers of the register tree, so neither is used.
 
-Open: no target and no check of the signed-off design. Open in the flow: a route ECO that
-routes only what changed and is clean at sign-off. The known weaknesses follow.
+Open: no target and no check of release 1.1. Open for release 1.2: the ECO's timing (run R19
+missed setup by 87 ps on the path through the flags' read multiplexer, and hold by 6 ps on two
+new scan inputs), the routed run of the changes made since R19, its sign-off and own checks,
+the ECO's committed views and `runs/signoff.csv` row, a `make signoff` of both configurations
+from one clean checkout, and the release run. Open in the flow: a route ECO that routes only
+what changed and is clean at sign-off. The known weaknesses follow.
 
 Known weaknesses: the route ECO routes every net again from the kept global routes, which costs
 a detailed route (2,737 s and 32.5 GB at 12 threads in R13) and moves the slack of unchanged
@@ -156,8 +203,12 @@ reported. So the full route stays the default. Five
 mutants survive, none of which a check at the ports can catch (5, 29 and
 30 in the record builder change nothing in any reachable state, 98 and 107 in the command
 crossing's core side only change timing that the specification leaves free; `tb/README.rst`
-section 6); mutant 5 is proved silent, 29 and 30 are argued from the grant logic and probes. A
-session set up on a key handle that was never installed is accepted. `packet_count` is not
+section 6); mutant 5 is proved silent, 29 and 30 are argued from the grant logic and probes.
+With ECO 1's patches mutant 92 survives too: it is equivalent (its term only counts at a
+record's first block, where no data job exists), but the sign-off command's proof ran out of
+its 17 s budget on the larger design, and the same proof ended proved in 17.7 s outside it. In
+release 1.1 a session set up on a key handle that was never installed is accepted, and release
+1.2 refuses it. `packet_count` is not
 checked against the layout for a valid session. The flow generator must split a piece's last
 beat where it would complete two plaintext east beats, and a type byte alone on lane 0 after a
 segment's last beat is timed from the beat before it (specification section 7). OpenSTA passes no
