@@ -289,6 +289,21 @@ estimate only.
 3. The new flops are split evenly: 17 leaves of 15 or 16 flops, and one chain of 33 and seven
    of 32, so the chains stay within one flop of each other.
 
+A full global route of every net (wires removed, the flow's layer settings, two threads) ended
+with no overflow on all four databases below, so global overflow does not foretell R18's
+failure, and the densest bin stays the measure to judge a run by before its detailed route.
+
+.. table::
+
+   ================================================ =================== ========
+   Database                                         Demand of resources Overflow
+   ================================================ =================== ========
+   R17, release 1.1                                 22.07%              0
+   R18's insertion (no padding)                     23.67%              0
+   R19's insertion (8 sites)                        24.32%              0
+   flag read into a flop, 2 sites (current scripts) 24.62%              0
+   ================================================ =================== ========
+
 Not done: a repair with new and resized cells in the insertion stage, on the placement
 estimate, so that the route ECO starts from a timed design, and the trace of the 122 ps between
 the route ECO's estimate and R19's routed wires.
