@@ -14,8 +14,8 @@ sessions and places the records into TCP segments. It is one flat hard macro on 
 clocked at 1.0 GHz. Plaintext and segment descriptors enter on the west edge, segments leave on
 the east edge, and configuration uses APB on the south edge. Release 1.1 of the engine is commit
 25e0969, signed off by run R13 (a clean checkout of bc7bad1, whose design and flow it holds) and
-by the release run on 25e0969, which printed SIGNOFF PASS. Release 1.2 (commit
-RELEASE_1_2_COMMIT) adds the key-installed flags of functional ECO 1 (sections 2.2, 5.2 and 9),
+by the release run on 25e0969, which printed SIGNOFF PASS. Release 1.2, not yet signed off or
+declared, adds the key-installed flags of functional ECO 1 (sections 2.2, 5.2, 9 and 11.3),
 while release 1.1 behaves as before, with installed keys usable across a core reset and a session
 setup accepted on any key handle.
 
@@ -609,8 +609,8 @@ clears both through the core reset synchronizer. A key-installed flip-flop is se
 its handle's two bank writes. The flag of the command's handle is read through a 256-to-1
 multiplexer into one more flip-flop every cycle, and the command logic tests that flip-flop in
 the first cycle of a ``SESSION_SETUP``'s drain, so that no path runs from the handle through the
-multiplexer into the command sequencer. The flags are a small addition: 256 flip-flops with their write decode
-and one 256-to-1 read multiplexer (ECO1_FIGURE cells after synthesis).
+multiplexer into the command sequencer. The flags are a small addition: 257 flip-flops with the
+write decode and the read multiplexer, 1,308 cells in all as the ECO inserts them.
 
 10. Floorplan
 =============

@@ -67,8 +67,8 @@ release 1.1's final database, so that release 1.1 still rebuilds exactly and sta
 The RTL, testbench, model and case changes are patches in `eco/` that `make` applies to a copy
 under `build/eco1/src`. The copy is synthesized with the release's settings, and
 `eco/eco1_insert.py` copies the changed registers' cones into the released database, sweeps the
-dead gates, places only the new cells, gives the new flops 16 new leaf buffers of the register
-tree and stitches 32 of them into each `clk` chain. The release's route ECO then repairs, routes
+dead gates, places only the new cells, gives the new flops 17 new leaf buffers of the register
+tree and stitches 32 or 33 of them into each `clk` chain. The release's route ECO then repairs, routes
 and fills (specification section 11.3, `runs/eco1_r18.rst`). It has its own sign-off
 configuration, `signoff/tls_record_engine_eco1.toml`, with the same limits, a `[frozen]` table
 whose start is release 1.1's final database, and its own targets. The `commands` run carries the
@@ -105,8 +105,8 @@ changes, and the ECO's views and `runs/signoff.csv` row are not committed yet
 
 Release 1.2 changes the interface of release 1.1. The engine keeps a key-installed flag for each
 of the 256 key handles, which `KEY_INSTALL` sets and every core reset (`rst_n`) clears, and a
-`SESSION_SETUP` on a handle whose flag is clear ends without draining, with `CMD_STATUS.ERROR`, and changes
-nothing. Installed keys therefore no longer survive a core reset, although the key banks keep
+`SESSION_SETUP` on a handle whose flag is clear ends without draining, with
+`CMD_STATUS.ERROR`, and changes nothing. Installed keys therefore no longer survive a core reset, although the key banks keep
 their contents. After every core reset, chip software must install every key handle again
 before it sets a session up on it, and a setup that ends with `ERROR` means that its handle is
 not installed. An APB reset alone leaves the flags as they were. Ports, registers, the other
