@@ -48,9 +48,9 @@ check-placed: place
 	$(CHECK_RUN) CHECK_ODB=$(PLACED_ODB) CHECK_CHAINS=$(PLACED_CHAINS) \
 	    openroad -exit -no_init scripts/check_placed_design.tcl
 
-test: units model-test bench mutant-proof eco1-model-test eco1-rule-on-release eco1-bench
+test: units model-test bench mutant-proof release12-model-test eco1-rule-on-release release12-faults release12-bench
 
-ci: test place check-placed early
+ci: test release12-place release12-check-placed release12-early
 
 # ------------------------------------------------------------------------------
 # Flow
@@ -58,6 +58,7 @@ ci: test place check-placed early
 
 include flow/flow.mk
 include eco/eco.mk
+include release12/release12.mk
 
 # ------------------------------------------------------------------------------
 # Checks of the final design that the sign-off command does not make
@@ -159,15 +160,18 @@ check-final:
 	$(CHECK_RUN) CHECK_ODB=$(FINAL_ODB) CHECK_CHAINS=$(CTS_CHAINS) \
 	    openroad -exit -no_init scripts/check_placed_design.tcl
 
-# From a clean checkout to GDS, then every check, for the release and then for
-# functional ECO 1 on the release's final database. Each step runs even when
-# an earlier one fails, and the target fails at the end if any did. The views
-# are built ahead of the sign-off run, which compares them with the committed
-# ones.
+# From a clean checkout to GDS, then every check of one design: views, the
+# sign-off command and the project's own checks. Each step runs even when an
+# earlier one fails, and the target fails at the end if any did. The views are
+# built ahead of the sign-off run, which compares them with the committed ones.
+# make signoff does this for release 1.2, make signoff-release11 for release
+# 1.1 from rtl/ as released.
 # SIGNOFF_FLAGS=--record writes the run's row into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final
+.PHONY: signoff-design signoff-release11
+
+signoff-design: final
 	@status=0; \
 	echo "== views"; \
 	$(MAKE) --no-print-directory views || { echo "FAIL views"; status=1; }; \
@@ -176,9 +180,11 @@ signoff: final
 	    echo "== $$step"; \
 	    $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
-	echo "== eco1"; \
-	$(MAKE) --no-print-directory eco1-signoff || { echo "FAIL eco1"; status=1; }; \
 	exit $$status
+
+signoff: release12-signoff
+
+signoff-release11: signoff-design
 
 # ------------------------------------------------------------------------------
 # Documentation
