@@ -81,3 +81,18 @@ release12-bench: release12-source
 # The bench's tests of the builder's mends must fail on the unmended RTL
 release12-faults: release12-source
 	tests/release12/faults_before_mend.sh $(REL12_SRC) $(REL12)/faults_before_mend
+
+# The steps of release12-signoff one at a time, for a first run whose views
+# are not yet committed
+.PHONY: release12-views release12-checks
+
+release12-views: release12-source
+	$(REL12_FLOW) views $(REL12_POINTERS)
+
+release12-checks: release12-source
+	@status=0; \
+	for step in scan-shift xcheck slvt-share check-final clock-report views-check; do \
+	    echo "== $$step"; \
+	    $(REL12_FLOW) $$step $(REL12_POINTERS) || { echo "FAIL $$step"; status=1; }; \
+	done; \
+	exit $$status
