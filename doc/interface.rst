@@ -52,7 +52,7 @@ beats and lengthens latencies but changes no byte, no order and no error count.
 
 The APB port is an APB3 slave. An access takes two cycles (setup and access phase) with
 ``apb_pready`` high in the access phase, except in an APB reset and in the first cycles after it
-(wait states). ``apb_pslverr`` is only meaningful with ``apb_pready``.
+(wait states, specification section 5.1). ``apb_pslverr`` is only meaningful with ``apb_pready``.
 
 3. Requests on One Session or Resource
 ======================================

@@ -130,10 +130,11 @@ core reset alone has these effects:
 * the error counters clear, and the APB side sets ``IRQ_STATUS.CORE_RESET``.
 
 An APB access that starts while ``apb_presetn`` is low, or in the first cycles after it rises, is
-held with wait states until the APB side is out of reset. An APB reset alone clears the APB
-registers (``IRQ_ENABLE``, ``IRQ_STATUS``, ``DATA0`` to ``DATA3``, ``SEQ_LO``, ``SEQ_HI``) and
-leaves the core, its key-installed flags and its traffic untouched. A command that had reached the
-core still runs to its end, and a new command waits (``CMD_STATUS.BUSY``) until it has.
+held with wait states (section 5.1). An APB reset alone clears the APB registers (``IRQ_ENABLE``,
+``IRQ_STATUS``, ``DATA0`` to ``DATA3``, ``SEQ_LO``, ``SEQ_HI``) and leaves the core, its
+key-installed flags and its traffic untouched. ``CMD`` is reset by neither reset and reads the last
+value written to it, which is unknown before the first write after power-up. A command that had
+reached the core still runs to its end, and a new command waits (``CMD_STATUS.BUSY``) until it has.
 
 An APB reset cuts every command whose ``CMD`` write completed before the reset ended off from its
 issuer, also one written at the first three edges of the reset. The end of such a command is never
@@ -309,8 +310,14 @@ produces no segment.
 
 The registers are 32 bits wide at the byte addresses below. An access to any other address, or a
 write to a read-only register, is answered with ``apb_pslverr`` and changes nothing. Reads have no
-side effects. APB accesses complete in two cycles (no wait states) except in the first cycles
-after ``apb_presetn`` rises.
+side effects. Bits outside the named fields read 0, and writes to them are ignored.
+
+APB accesses complete in two cycles (no wait states), except where an access is in progress while
+``apb_presetn`` is low or in the first cycles after it rises. Such an access waits until the counter
+mirrors hold a value, and it completes by the eleventh ``apb_pclk`` edge that samples
+``apb_presetn`` high. After an APB reset alone, an access held from the reset completes at the sixth
+edge. The later bound is reached where ``rst_n`` rises with or shortly after ``apb_presetn``,
+because the core then restarts for 40 ``clk`` cycles before it sends its first counter snapshot.
 
 .. table::
 
@@ -337,20 +344,23 @@ after ``apb_presetn`` rises.
    0x050   ``SEQ_WRAPS``     RO     sequence numbers that wrapped from 2^64 - 1 to 0
    ======= ================= ====== =================================================================
 
-The five counters are 16 bits wide (bits 31:16 read 0), count in the core domain, saturate at
-65,535 and clear on a core reset or the ``CLEAR_COUNTERS`` command. The APB side mirrors them, and
-a mirror is at most 32 ``apb_pclk`` cycles old. ``IRQ_STATUS.ERROR`` is set when a mirrored
-counter changes to a larger value. ``irq`` is high while any bit of ``IRQ_STATUS AND IRQ_ENABLE``
-is set.
+The five counters are 16 bits wide, count in the core domain, saturate at 65,535 and clear on a
+core reset or the ``CLEAR_COUNTERS`` command. The APB side mirrors them, and a mirror is at most
+32 ``apb_pclk`` cycles old. ``IRQ_STATUS.ERROR`` is set when a mirrored counter changes to a
+larger value. The mirrors keep their values through an APB reset, and their first update after
+it sets no ``IRQ_STATUS.ERROR``. ``IRQ_STATUS.CORE_RESET`` sets once per core reset, when
+``STATUS.CORE_READY`` falls, so a W1C during the reset clears it. A fall during an APB reset sets
+nothing. ``irq`` is high while any bit of ``IRQ_STATUS AND IRQ_ENABLE`` is set.
 
 5.2 Commands
 ------------
 
 A write to ``CMD`` while ``CMD_STATUS.BUSY`` is clear starts a command: ``BUSY`` sets and ``DONE``
-and ``ERROR`` clear. When the core has finished it, ``BUSY`` clears, ``DONE`` sets and
-``IRQ_STATUS.CMD_DONE`` sets. A write to ``CMD``, ``DATA0`` to ``DATA3``, ``SEQ_LO`` or ``SEQ_HI``
-while ``BUSY`` is set, or to ``CMD`` while ``STATUS.CORE_READY`` is clear, is answered with
-``apb_pslverr`` and ignored, so the command data stays stable while the core reads it.
+and ``ERROR`` clear. When the core has finished it, ``BUSY`` clears and ``DONE`` and
+``IRQ_STATUS.CMD_DONE`` set. ``ERROR`` sets with ``DONE`` when the command fails. A write to
+``CMD``, ``DATA0`` to ``DATA3``, ``SEQ_LO`` or ``SEQ_HI`` while ``BUSY`` is set, or to ``CMD`` while
+``STATUS.CORE_READY`` is clear, is answered with ``apb_pslverr`` and ignored, so the command data
+stays stable while the core reads it.
 
 The core takes a command in order with the descriptors: it stops accepting descriptors, lets
 every accepted descriptor finish (planner, AES jobs, builder and the builder's context
@@ -369,8 +379,13 @@ write-back), runs the command, and then accepts descriptors again. The opcodes a
                                and becomes valid; otherwise the command is refused (below)
    3      ``SESSION_READ``     ``DATA0`` = sequence number bits 63:32, ``DATA1`` = bits 31:0,
                                ``DATA2`` = valid (bit 31), key handle (bits 23:16), record length
-                               (bits 14:0), ``DATA3`` = record offset P (bits 14:0)
-   4      ``SESSION_CLOSE``    session s becomes invalid
+                               (bits 14:0), ``DATA3`` = record offset P (bits 14:0). At P = 0 the
+                               record length is that of the last record, 0 after
+                               ``SESSION_SETUP``. The other bits read 0 once s has been set up.
+                               Before its first setup after power-up the fields and those bits
+                               hold the banks' unknown contents, and the valid bit is 0.
+   4      ``SESSION_CLOSE``    session s becomes invalid. Its stored fields stay, so
+                               ``SESSION_READ`` shows them with the valid bit clear.
    5      ``CLEAR_COUNTERS``   the five error counters clear
    ====== ==================== ======================================================================
 
