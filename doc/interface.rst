@@ -32,11 +32,13 @@ the piece short.
 2.2 West descriptors
 --------------------
 
-A descriptor is transferred when ``desc_valid`` and ``desc_ready`` are both high. Up to 8
-descriptors are queued. ``desc_ready`` is low in reset, when the queue is full, and from the cycle
-after a command reaches the core until that command has finished. A descriptor may be sent before,
-together with or after the packets of earlier descriptors: descriptors and payload are matched by
-order alone. A packet sent before its descriptor waits with ``pay_tready`` low.
+A descriptor is transferred when ``desc_valid`` and ``desc_ready`` are both high. At least 8
+descriptors are accepted ahead of their packets, and the exact number is free. ``desc_ready`` is
+low in reset, when the engine holds no more descriptors, and from the cycle after a command
+reaches the core until that command has finished. A descriptor may be sent before, together with
+or after the packets of earlier descriptors: descriptors and payload are matched by order alone. A
+packet sent before its descriptor waits with ``pay_tready`` low, except the beat that the engine
+may take in the cycle after a short piece's ``pay_tlast`` (specification, section 7).
 
 2.3 East segments
 -----------------

@@ -161,12 +161,8 @@ do the same or the model must be changed.
   engine drops exactly ``packet_count`` packets.
 * The packet of a drop portion is taken up to ``pay_tlast`` without a length check, so it never
   counts in ``ERR_LENGTH``. Its beats still count in ``ERR_USER`` when ``pay_tuser`` differs.
-* The byte count of a ``pay_tlast`` beat is the number of enables from lane 0 up to the first clear
-  one.
-* A piece whose ``pay_tlast`` beat carries more bytes than the piece needs counts as too long, like
-  a piece with ``pay_tlast`` on a later beat. ``ERR_LENGTH`` counts once per piece.
+* ``ERR_LENGTH`` counts once per piece.
 * ``SEQ_WRAPS`` counts when the record with sequence number 2^64 - 1 completes.
-* ``SESSION_SETUP`` sets the record length read back by ``SESSION_READ`` to 0.
 * A core reset leaves the stored session fields in place, so ``SESSION_READ`` shows them with the
   valid bit clear. The packets and descriptors that the flow generator still owed are dropped
   with the reset and never reach the model.

@@ -273,11 +273,12 @@ also while the session is invalid in the engine. Software sets a session up only
 boundary, where both sides start at P = 0.
 
 The plaintext bytes of a portion (record offsets 5 to L + 4 inside it) form one record piece. The
-flow generator sends each piece as one packet: it starts at lane 0, every beat but the last
-carries 8 bytes, and the last beat carries ``pay_tlast`` with its byte count in ``pay_tkeep``
-(ones from lane 0 up, so ``8'h07`` is three bytes). No beat carries bytes of two pieces. A
-portion without plaintext bytes has no packet. Packets arrive in the order of their descriptors,
-and within a segment in the order of its portions. Every beat carries the descriptor's session in
+flow generator sends each piece as one packet: it starts at lane 0, every beat but the last carries
+8 bytes, and the last beat carries ``pay_tlast`` with its byte count in ``pay_tkeep`` (ones from
+lane 0 up, so ``8'h07`` is three bytes). The engine takes the byte count of a ``pay_tlast`` beat as
+its enables from lane 0 up to the first clear one. No beat carries bytes of two pieces. A portion
+without plaintext bytes has no packet. Packets arrive in the order of their descriptors, and within
+a segment in the order of its portions. Every beat carries the descriptor's session in
 ``pay_tuser``.
 
 The last beat is split in two where its bytes would fill the end of one east beat and the start of
@@ -423,9 +424,13 @@ Errors never stop the engine. Each one is counted in the counter named below.
                                                             ``pay_tlast`` and dropped, and no segment is
                                                             sent
    piece too short (``pay_tlast``         ``ERR_LENGTH``    the missing bytes are taken as zero plaintext,
-   before the piece's byte count)                           the segment is sent with its full length
+   before the piece's byte count, or a                      the segment is sent with its full length
+   ``pay_tlast`` beat that counts fewer
+   bytes than the piece needs)
    piece too long (no ``pay_tlast`` on    ``ERR_LENGTH``    the extra bytes are consumed and dropped up to
-   the beat with the piece's last byte)                     ``pay_tlast``
+   the beat with the piece's last byte,                     ``pay_tlast``
+   or a ``pay_tlast`` beat that counts
+   more bytes than the piece needs)
    ``pay_tuser`` differs from the         ``ERR_USER``      counted once per beat, the beat is used
    descriptor's session
    sequence number wraps                  ``SEQ_WRAPS``     the record is sent, with sequence number 0 next
