@@ -455,16 +455,22 @@ records that span several segments, from the acceptance of a record's first payl
 acceptance of its last, divided by its number of 16-byte blocks.
 
 **Cipher latency.** The latency of a ciphertext beat is counted from the cycle in which the west
-beat that completes an east beat is accepted to the cycle in which that east beat is first
-presented with ``seg_tvalid`` high, with ``seg_tready`` held high. An east beat that holds
-ciphertext of plaintext bytes and no tag byte is completed by the west beat that supplies its last
-plaintext byte. With the split last beat of section 4.3, every such east beat is completed by a
-west beat of its own. The cipher latency is fixed at ``CIPHER_LATENCY`` = 5 cycles.
+beat that completes an east beat is accepted to the cycle in which that east beat is first presented
+with ``seg_tvalid`` high, with ``seg_tready`` held high. An east beat that holds ciphertext of
+plaintext bytes and no byte of its own record's tag is completed by the west beat that supplies its
+last plaintext byte. This includes a beat that begins with type or tag bytes of an earlier record,
+carried or not, and then holds ciphertext. With the split last beat of section 4.3, every such east
+beat is completed by a west beat of its own. The cipher latency is fixed at ``CIPHER_LATENCY`` = 5
+cycles.
 
 An east beat can still hold the type byte alone, when a segment ends at the type byte and the
 piece's last byte closed the east beat before. The type byte depends on no payload byte, and that
 beat is presented in the cycle after the beat before it, 6 cycles after the record's last payload
 beat.
+
+Every other east beat has no fixed latency. This covers a beat that holds only header bytes or
+carried bytes, and a beat with bytes of its own record's tag before the tag's last beat. Such
+beats leave in order, and their timing is free.
 
 **Tag latency.** The tag latency is counted from the cycle in which a record's last payload beat
 is accepted to the cycle in which the east beat that carries the tag's last byte is presented,
@@ -476,13 +482,16 @@ segment leave at that segment's start.
 The tag latency holds when the east beat carrying the tag's last byte holds no byte of the next
 record's ciphertext, or when the first beat of the next record's piece is valid by the cycle in
 which the engine raises ``pay_tready`` for it. Where that beat comes later, the east beat waits for
-it. This is the only case in which the flow generator's timing moves an east beat.
+it and is presented ``CIPHER_LATENCY`` cycles after that beat is accepted. This is the only case in
+which the flow generator's timing moves an east beat.
 
-The shared beat also fixes the cycle in which the next record's only beat is taken. A segment of
-back-to-back records of one beat each then takes one record every 10 cycles, and each such record
-needs two AES jobs (E(K, J0) and one keystream block). Three cores supply them in 7.3 cycles, so
-the tag latency stays fixed. Two cores would need 11 cycles, so a long run of such records would
-fall behind and move its tag beats. This is why ``AES_CORES`` is 3.
+The shared beat also fixes the cycle in which the next record's only beat is taken. In a segment
+of back-to-back records of one beat each, the first beat of a record is taken 10 cycles after the
+last beat of the record before where the tag's last east beat also holds the new record's first
+ciphertext byte, and 11 cycles after it otherwise. Each such record needs two AES jobs (E(K, J0)
+and one keystream block). Three cores supply them in 7.3 cycles, so the tag latency stays fixed.
+Two cores would need 11 cycles, so a long run of records 10 cycles apart would fall behind and
+move its tag beats. This is why ``AES_CORES`` is 3.
 
 A piece with a length error (section 6) is a fault of the flow generator, and the latencies are
 not fixed from that piece to the end of its segment. After a short piece the engine may already
