@@ -130,10 +130,11 @@ core reset alone has these effects:
 * the error counters clear, and the APB side sets ``IRQ_STATUS.CORE_RESET``.
 
 An APB access that starts while ``apb_presetn`` is low, or in the first cycles after it rises, is
-held with wait states until the APB side is out of reset. An APB reset alone clears the APB
-registers (``IRQ_ENABLE``, ``IRQ_STATUS``, ``DATA0`` to ``DATA3``, ``SEQ_LO``, ``SEQ_HI``) and
-leaves the core, its key-installed flags and its traffic untouched. A command that had reached the
-core still runs to its end, and a new command waits (``CMD_STATUS.BUSY``) until it has.
+held with wait states (section 5.1). An APB reset alone clears the APB registers (``IRQ_ENABLE``,
+``IRQ_STATUS``, ``DATA0`` to ``DATA3``, ``SEQ_LO``, ``SEQ_HI``) and leaves the core, its
+key-installed flags and its traffic untouched. ``CMD`` is reset by neither reset and reads the last
+value written to it, which is unknown before the first write after power-up. A command that had
+reached the core still runs to its end, and a new command waits (``CMD_STATUS.BUSY``) until it has.
 
 An APB reset cuts every command whose ``CMD`` write completed before the reset ended off from its
 issuer, also one written at the first three edges of the reset. The end of such a command is never
@@ -272,11 +273,12 @@ also while the session is invalid in the engine. Software sets a session up only
 boundary, where both sides start at P = 0.
 
 The plaintext bytes of a portion (record offsets 5 to L + 4 inside it) form one record piece. The
-flow generator sends each piece as one packet: it starts at lane 0, every beat but the last
-carries 8 bytes, and the last beat carries ``pay_tlast`` with its byte count in ``pay_tkeep``
-(ones from lane 0 up, so ``8'h07`` is three bytes). No beat carries bytes of two pieces. A
-portion without plaintext bytes has no packet. Packets arrive in the order of their descriptors,
-and within a segment in the order of its portions. Every beat carries the descriptor's session in
+flow generator sends each piece as one packet: it starts at lane 0, every beat but the last carries
+8 bytes, and the last beat carries ``pay_tlast`` with its byte count in ``pay_tkeep`` (ones from
+lane 0 up, so ``8'h07`` is three bytes). The engine takes the byte count of a ``pay_tlast`` beat as
+its enables from lane 0 up to the first clear one. No beat carries bytes of two pieces. A portion
+without plaintext bytes has no packet. Packets arrive in the order of their descriptors, and within
+a segment in the order of its portions. Every beat carries the descriptor's session in
 ``pay_tuser``.
 
 The last beat is split in two where its bytes would fill the end of one east beat and the start of
@@ -309,8 +311,14 @@ produces no segment.
 
 The registers are 32 bits wide at the byte addresses below. An access to any other address, or a
 write to a read-only register, is answered with ``apb_pslverr`` and changes nothing. Reads have no
-side effects. APB accesses complete in two cycles (no wait states) except in the first cycles
-after ``apb_presetn`` rises.
+side effects. Bits outside the named fields read 0, and writes to them are ignored.
+
+APB accesses complete in two cycles (no wait states), except where an access is in progress while
+``apb_presetn`` is low or in the first cycles after it rises. Such an access waits until the counter
+mirrors hold a value, and it completes by the eleventh ``apb_pclk`` edge that samples
+``apb_presetn`` high. After an APB reset alone, an access held from the reset completes at the sixth
+edge. The later bound is reached where ``rst_n`` rises with or shortly after ``apb_presetn``,
+because the core then restarts for 40 ``clk`` cycles before it sends its first counter snapshot.
 
 .. table::
 
@@ -337,20 +345,23 @@ after ``apb_presetn`` rises.
    0x050   ``SEQ_WRAPS``     RO     sequence numbers that wrapped from 2^64 - 1 to 0
    ======= ================= ====== =================================================================
 
-The five counters are 16 bits wide (bits 31:16 read 0), count in the core domain, saturate at
-65,535 and clear on a core reset or the ``CLEAR_COUNTERS`` command. The APB side mirrors them, and
-a mirror is at most 32 ``apb_pclk`` cycles old. ``IRQ_STATUS.ERROR`` is set when a mirrored
-counter changes to a larger value. ``irq`` is high while any bit of ``IRQ_STATUS AND IRQ_ENABLE``
-is set.
+The five counters are 16 bits wide, count in the core domain, saturate at 65,535 and clear on a
+core reset or the ``CLEAR_COUNTERS`` command. The APB side mirrors them, and a mirror is at most
+32 ``apb_pclk`` cycles old. ``IRQ_STATUS.ERROR`` is set when a mirrored counter changes to a
+larger value. The mirrors keep their values through an APB reset, and their first update after
+it sets no ``IRQ_STATUS.ERROR``. ``IRQ_STATUS.CORE_RESET`` sets once per core reset, when
+``STATUS.CORE_READY`` falls, so a W1C during the reset clears it. A fall during an APB reset sets
+nothing. ``irq`` is high while any bit of ``IRQ_STATUS AND IRQ_ENABLE`` is set.
 
 5.2 Commands
 ------------
 
 A write to ``CMD`` while ``CMD_STATUS.BUSY`` is clear starts a command: ``BUSY`` sets and ``DONE``
-and ``ERROR`` clear. When the core has finished it, ``BUSY`` clears, ``DONE`` sets and
-``IRQ_STATUS.CMD_DONE`` sets. A write to ``CMD``, ``DATA0`` to ``DATA3``, ``SEQ_LO`` or ``SEQ_HI``
-while ``BUSY`` is set, or to ``CMD`` while ``STATUS.CORE_READY`` is clear, is answered with
-``apb_pslverr`` and ignored, so the command data stays stable while the core reads it.
+and ``ERROR`` clear. When the core has finished it, ``BUSY`` clears and ``DONE`` and
+``IRQ_STATUS.CMD_DONE`` set. ``ERROR`` sets with ``DONE`` when the command fails. A write to
+``CMD``, ``DATA0`` to ``DATA3``, ``SEQ_LO`` or ``SEQ_HI`` while ``BUSY`` is set, or to ``CMD`` while
+``STATUS.CORE_READY`` is clear, is answered with ``apb_pslverr`` and ignored, so the command data
+stays stable while the core reads it.
 
 The core takes a command in order with the descriptors: it stops accepting descriptors, lets
 every accepted descriptor finish (planner, AES jobs, builder and the builder's context
@@ -369,8 +380,13 @@ write-back), runs the command, and then accepts descriptors again. The opcodes a
                                and becomes valid; otherwise the command is refused (below)
    3      ``SESSION_READ``     ``DATA0`` = sequence number bits 63:32, ``DATA1`` = bits 31:0,
                                ``DATA2`` = valid (bit 31), key handle (bits 23:16), record length
-                               (bits 14:0), ``DATA3`` = record offset P (bits 14:0)
-   4      ``SESSION_CLOSE``    session s becomes invalid
+                               (bits 14:0), ``DATA3`` = record offset P (bits 14:0). At P = 0 the
+                               record length is that of the last record, 0 after
+                               ``SESSION_SETUP``. The other bits read 0 once s has been set up.
+                               Before its first setup after power-up the fields and those bits
+                               hold the banks' unknown contents, and the valid bit is 0.
+   4      ``SESSION_CLOSE``    session s becomes invalid. Its stored fields stay, so
+                               ``SESSION_READ`` shows them with the valid bit clear.
    5      ``CLEAR_COUNTERS``   the five error counters clear
    ====== ==================== ======================================================================
 
@@ -408,9 +424,13 @@ Errors never stop the engine. Each one is counted in the counter named below.
                                                             ``pay_tlast`` and dropped, and no segment is
                                                             sent
    piece too short (``pay_tlast``         ``ERR_LENGTH``    the missing bytes are taken as zero plaintext,
-   before the piece's byte count)                           the segment is sent with its full length
+   before the piece's byte count, or a                      the segment is sent with its full length
+   ``pay_tlast`` beat that counts fewer
+   bytes than the piece needs)
    piece too long (no ``pay_tlast`` on    ``ERR_LENGTH``    the extra bytes are consumed and dropped up to
-   the beat with the piece's last byte)                     ``pay_tlast``
+   the beat with the piece's last byte,                     ``pay_tlast``
+   or a ``pay_tlast`` beat that counts
+   more bytes than the piece needs)
    ``pay_tuser`` differs from the         ``ERR_USER``      counted once per beat, the beat is used
    descriptor's session
    sequence number wraps                  ``SEQ_WRAPS``     the record is sent, with sequence number 0 next
@@ -435,16 +455,22 @@ records that span several segments, from the acceptance of a record's first payl
 acceptance of its last, divided by its number of 16-byte blocks.
 
 **Cipher latency.** The latency of a ciphertext beat is counted from the cycle in which the west
-beat that completes an east beat is accepted to the cycle in which that east beat is first
-presented with ``seg_tvalid`` high, with ``seg_tready`` held high. An east beat that holds
-ciphertext of plaintext bytes and no tag byte is completed by the west beat that supplies its last
-plaintext byte. With the split last beat of section 4.3, every such east beat is completed by a
-west beat of its own. The cipher latency is fixed at ``CIPHER_LATENCY`` = 5 cycles.
+beat that completes an east beat is accepted to the cycle in which that east beat is first presented
+with ``seg_tvalid`` high, with ``seg_tready`` held high. An east beat that holds ciphertext of
+plaintext bytes and no byte of its own record's tag is completed by the west beat that supplies its
+last plaintext byte. This includes a beat that begins with type or tag bytes of an earlier record,
+carried or not, and then holds ciphertext. With the split last beat of section 4.3, every such east
+beat is completed by a west beat of its own. The cipher latency is fixed at ``CIPHER_LATENCY`` = 5
+cycles.
 
 An east beat can still hold the type byte alone, when a segment ends at the type byte and the
 piece's last byte closed the east beat before. The type byte depends on no payload byte, and that
 beat is presented in the cycle after the beat before it, 6 cycles after the record's last payload
 beat.
+
+Every other east beat has no fixed latency. This covers a beat that holds only header bytes or
+carried bytes, and a beat with bytes of its own record's tag before the tag's last beat. Such
+beats leave in order, and their timing is free.
 
 **Tag latency.** The tag latency is counted from the cycle in which a record's last payload beat
 is accepted to the cycle in which the east beat that carries the tag's last byte is presented,
@@ -456,13 +482,16 @@ segment leave at that segment's start.
 The tag latency holds when the east beat carrying the tag's last byte holds no byte of the next
 record's ciphertext, or when the first beat of the next record's piece is valid by the cycle in
 which the engine raises ``pay_tready`` for it. Where that beat comes later, the east beat waits for
-it. This is the only case in which the flow generator's timing moves an east beat.
+it and is presented ``CIPHER_LATENCY`` cycles after that beat is accepted. This is the only case in
+which the flow generator's timing moves an east beat.
 
-The shared beat also fixes the cycle in which the next record's only beat is taken. A segment of
-back-to-back records of one beat each then takes one record every 10 cycles, and each such record
-needs two AES jobs (E(K, J0) and one keystream block). Three cores supply them in 7.3 cycles, so
-the tag latency stays fixed. Two cores would need 11 cycles, so a long run of such records would
-fall behind and move its tag beats. This is why ``AES_CORES`` is 3.
+The shared beat also fixes the cycle in which the next record's only beat is taken. In a segment
+of back-to-back records of one beat each, the first beat of a record is taken 10 cycles after the
+last beat of the record before where the tag's last east beat also holds the new record's first
+ciphertext byte, and 11 cycles after it otherwise. Each such record needs two AES jobs (E(K, J0)
+and one keystream block). Three cores supply them in 7.3 cycles, so the tag latency stays fixed.
+Two cores would need 11 cycles, so a long run of records 10 cycles apart would fall behind and
+move its tag beats. This is why ``AES_CORES`` is 3.
 
 A piece with a length error (section 6) is a fault of the flow generator, and the latencies are
 not fixed from that piece to the end of its segment. After a short piece the engine may already
