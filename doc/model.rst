@@ -68,8 +68,8 @@ A testbench uses ``engine.Engine`` as shown below. A west payload stream is a ``
 Release 1.2 changes the model through the ECO's patch (``eco/eco1_model.patch``). It keeps an
 installed flag for each handle, which ``key_install`` sets and ``core_reset`` clears, and
 ``session_setup`` on a handle that is not installed returns False and changes nothing. A case
-file marks such a setup with ``refused`` (``eco/eco1_cases.patch``), and ``make eco1-model-test``
-checks the patched model against the patched cases.
+file marks such a setup with ``refused`` (``eco/eco1_cases.patch``), and ``make
+release12-model-test`` checks the patched model against the patched cases.
 
 1.2 Known-Answer Vectors
 ------------------------
@@ -143,7 +143,7 @@ case and closes with ``N passed, M failed``. A case fails on any mismatch, and a
 line it cannot parse, so an unknown field or a missing file is never skipped. The run takes about
 one second.
 
-All 23 cases pass. To see the check fail, the tag of Test Case 3 was changed in its last digit
+All 23 cases pass, and the 24 of release 1.2's patched copy. To see the check fail, the tag of Test Case 3 was changed in its last digit
 from ``...fab4`` to ``...fab5``, and the run reported ``FAIL gcm_mcgrew_viega.txt:test_case_3`` and
 ``21 passed, 1 failed`` with exit status 2 from make. The file was then restored and passes again.
 An unknown line in a copy of a case file and a missing file each gave ``ERROR`` and a failing run.

@@ -14,10 +14,10 @@ sessions and places the records into TCP segments. It is one flat hard macro on 
 clocked at 1.0 GHz. Plaintext and segment descriptors enter on the west edge, segments leave on
 the east edge, and configuration uses APB on the south edge. Release 1.1 of the engine is commit
 25e0969, signed off by run R13 (a clean checkout of bc7bad1, whose design and flow it holds) and
-by the release run on 25e0969, which printed SIGNOFF PASS. Release 1.2, not yet signed off or
-declared, adds the key-installed flags of functional ECO 1 (sections 2.2, 5.2, 9 and 11.3),
-while release 1.1 behaves as before, with installed keys usable across a core reset and a session
-setup accepted on any key handle.
+by the release run on 25e0969, which printed SIGNOFF PASS. Release 1.2 adds the key-installed
+flags (sections 2.2, 5.2 and 9) and the record builder's mends (sections 4.3, 6, 7 and 8.1), and
+is laid out anew with release 1.1's outline (section 11.3). Release 1.1 behaves as before, with
+installed keys usable across a core reset and a session setup accepted on any key handle.
 
 A descriptor describes one TCP segment of one session. The engine walks the segment's wire bytes
 in order: bytes of a record that an earlier segment began, then whole records, then the start of
@@ -447,12 +447,17 @@ The figures below hold without back-pressure from the east port (``seg_tready`` 
 
 **Block interval.** Within one record, the engine sustains one 16-byte block every 4 cycles,
 limited by the GHASH unit (with ``AES_CORES`` = 2 it would be 5.5 cycles, limited by the AES
-cores). This holds across back-to-back segments of the session, whatever their
-length, and a same-session segment boundary adds no bubble. A
-record adds three GHASH jobs (header, length block, and a separate last block when the type byte
-stands alone) and one AES job (E(K, J0)). The block interval is measured over the plaintext of
-records that span several segments, from the acceptance of a record's first payload beat to the
-acceptance of its last, divided by its number of 16-byte blocks.
+cores). This holds across back-to-back segments of the session, whatever their length, and a
+same-session segment boundary adds no bubble, with two exceptions. The engine takes at most one
+west beat a cycle, so a block whose bytes come in more than four west beats (a split last beat, a
+segment of one beat and the first beats of the next segment) takes one cycle more for each beat
+past the fourth. A run of two or more back-to-back segments of one beat each adds up to 2 cycles
+for each segment after the first, because the builder takes at most one portion every second
+cycle. A record adds three GHASH jobs (header, length block, and a separate last block when the
+type byte stands alone) and one AES job (E(K, J0)). The block interval is measured over the
+plaintext of records that span several segments, from the acceptance of a record's first payload
+beat to the acceptance of its last, less one cycle for each beat past the fourth of a block,
+divided by its number of 16-byte blocks.
 
 **Cipher latency.** The latency of a ciphertext beat is counted from the cycle in which the west
 beat that completes an east beat is accepted to the cycle in which that east beat is first presented
@@ -497,7 +502,8 @@ A piece with a length error (section 6) is a fault of the flow generator, and th
 not fixed from that piece to the end of its segment. After a short piece the engine may already
 have taken the next beat, in the cycle after ``pay_tlast``. That beat is kept and used as the
 first beat of the next piece, and its east beat leaves once the short piece has been filled, so its
-latency is not fixed either.
+latency is not fixed either. The kept beat does not hold up a command: the command runs once the
+accepted descriptors have finished, and the beat waits for the descriptor of its piece.
 
 Between records, between segments and at a session switch, ``pay_tready`` stays low for as long as
 the GHASH jobs, the keystream and the output slots of the next beat need, so that the latencies
@@ -520,7 +526,16 @@ The builder plans every beat of a piece from the portion entry, including the sp
 section 4.3. A piece's first beat normally waits one cycle after the last beat of the piece before.
 Where a segment ends inside a record's plaintext and the next segment of the same session goes on
 with that record in the live context, its first beat is taken in the cycle right after, so that
-the extra beat of a split costs no cycle of the block interval.
+the extra beat of a split costs no cycle of the block interval. The builder holds two portions
+(slots 0 and 1) and an entry register in front of them. Slot 1 loads from the entry register in
+the cycle in which slot 0 advances, and the entry portion's first beat is planned a cycle ahead,
+so that a one-beat piece in slot 1 hands on to the next portion without a gap. The lanes of a
+``pay_tlast`` beat past its run of enables from lane 0 are zero plaintext.
+
+E(K, J0) of a record leaves the keystream stream into one of two registers, so that the next
+record's E(K, J0) can be taken while the current record's tag mask is still being formed. Without
+the second register, the last beat of a one-beat record would wait about 5 cycles for its own
+record's length block.
 
 8.2 GHASH unit
 --------------
@@ -638,8 +653,8 @@ clears both through the core reset synchronizer. A key-installed flip-flop is se
 its handle's two bank writes. The flag of the command's handle is read through a 256-to-1
 multiplexer into one more flip-flop every cycle, and the command logic tests that flip-flop in
 the first cycle of a ``SESSION_SETUP``'s drain, so that no path runs from the handle through the
-multiplexer into the command sequencer. The flags are a small addition: 257 flip-flops with the
-write decode and the read multiplexer, 1,308 cells in all as the ECO inserts them.
+multiplexer into the command sequencer. The flags are 257 flip-flops with their write decode and
+read multiplexer.
 
 10. Floorplan
 =============
@@ -779,48 +794,23 @@ R16 it routed 126 nets with no router violation in 515 s and kept the wires of t
 but sign-off found 15 corner-to-corner spacing markers on M2 and M3 next to the new wires,
 which the scratch session's router had not reported (it ended with no violation).
 
-11.3 Functional ECO 1
----------------------
+11.3 Release 1.2
+----------------
 
-Release 1.2 is made as a functional ECO on release 1.1's final database, so that release 1.1's
-RTL and scripts stay as they are and ``make`` still rebuilds its database. The patches in
-``eco/`` are applied to a copy of the sources under ``build/eco1/src``, and the copy is
-synthesized with the release's settings in the flow variant ``eco1``. That netlist is the
-ECO's synthesized netlist for sign-off (``signoff/tls_record_engine_eco1.toml``).
+Release 1.1's RTL, testbench and scripts stay as they are, so that ``make signoff-release11``
+still rebuilds and signs off its database. Release 1.2's changes are patches, which ``make`` applies
+in order to a copy of the sources under ``build/release12/src``: those in ``eco/`` add the
+key-installed flags (RTL, testbench, reference model and test cases), and those in ``release12/``
+the record builder's mends (RTL and testbench). The copy goes through the release's flow from
+synthesis to GDS in a work folder of its own (``build/flow_release12``), with every script and
+setting of release 1.1 but one. The die (0, 0) to (235.495, 158.338) um and the core from
+(2, 2) um to 2 um inside the die are given in place of the utilization, so that the outline, the
+pins and the supply pins stay where release 1.1 has them. The sign-off configuration is
+``signoff/tls_record_engine_release12.toml``, with the same limits (``make signoff``).
 
-``eco/eco1_insert.py`` then changes the released database in the steps below.
-
-1. Registers are matched by name. A register is changed when its next-state cone in the new
-   netlist reads a new register, since the new flops hold the only new state. The script stops
-   if a macro input, an output port or a clock gate's enable reads a new register. In ECO 1
-   the 256 key-installed flops and the flop that holds the flag of the command's handle are
-   new, and ``command_state[1]``, ``command_state[3]``, ``command_state[5]`` and
-   ``command_error`` of the command sequencer are changed.
-2. The cone of each changed and new register is copied from the new netlist as new cells
-   (``eco1_g*``) and nets (``eco1_n*``). It reads the released nets at register outputs, macro
-   outputs and ports. The new flops become SDFH scan flops under their synthesized names.
-   Gates that are left without a load are swept.
-3. The fillers are removed. Each new cell starts at the mean position of its neighbours and is
-   legalized with every other cell locked and 2 free sites on each side, and the script stops
-   if a start cell moves. Without padding the new cells filled a 10 um bin to 98% and could not
-   be routed (run R18). With 8 sites, and the flag read straight into the command sequencer,
-   setup missed by 87 ps after the route (run R19). With 2 sites and the flag read into a flop,
-   the densest bin holds 88% and the new paths met setup by 6 ps on the placement estimate;
-   no routed run has used these yet (``runs/eco1_r18.rst``, section 5).
-4. The new flops are grouped into clock leaves of 16 or fewer, of nearly equal size. Each group gets a new BUFx12 leaf buffer
-   (``eco1_clkbuf_leaf_*``) at its centre, whose input joins the parent net of the nearest
-   free leaf of the register tree, as the tree step places leaf buffers at their sinks. A free
-   leaf is driven by a buffer, clocks flops only (besides the tree's dummy loads) and has no
-   clock gate above it. A parent net takes at most four new leaves.
-5. Each of the eight ``clk`` chains takes 32 or 33 new flops, at the link where they add the
-   least wire, and the chain file is written anew (``scan_chains_cts.txt`` of the variant).
-6. Every net whose pins changed loses its wires and global routes.
-
-The route ECO of section 11.2 then runs unchanged in the variant. It extracts the routed wires,
-swaps flavours for setup, repairs slew, setup and hold with new or resized cells, places only
-those, routes the design again from the kept global routes and new ones, and swaps again on the
-new wires. The variant's finish, GDS, views (``build/views_eco1``), sign-off and the project's
-own checks follow (``make eco1-signoff``, run by ``make signoff`` after release 1.1's).
+The script ``eco/eco1_insert.py`` and the ``make eco1`` targets, which insert the key-installed
+flags into release 1.1's final database as a functional ECO, are not used by release 1.2
+(``eco/README.rst``).
 
 12. Test
 ========

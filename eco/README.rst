@@ -10,10 +10,14 @@ Functional ECO 1
 ========
 
 Release 1.1's RTL, testbench, model and case files stay as they are, so that ``make`` rebuilds
-release 1.1's database. Functional ECO 1 is the set of patches below, which ``make eco1-source``
-applies to a copy under ``build/eco1/src``. The copy is synthesized with the release's settings
-in the flow variant ``eco1``, and ``eco1_insert.py`` copies the changed logic into release 1.1's
-final database (specification, section 11.3). The files are listed below.
+release 1.1's database. Functional ECO 1 is the set of patches below. Release 1.2 applies the
+four patches, followed by the record builder's in ``release12/``, to the copy that it lays out
+anew (specification, section 11.3). ``make eco1-source`` applies them alone to a copy under
+``build/eco1/src``, which ``make eco1`` synthesizes with the release's settings in the flow
+variant ``eco1`` and ``eco1_insert.py`` copies into release 1.1's final database (section 4).
+Release 1.2 does not use that insertion, and neither ``make signoff`` nor continuous integration
+runs it or the ECO's sign-off configuration (``signoff/tls_record_engine_eco1.toml``). It was
+last run at commit ``d602c0b``. The files are listed below.
 
 .. table::
 
@@ -122,3 +126,33 @@ run passes or cannot be built. On release 1.1's RTL the run ends as follows.
    ERROR commands t=13737.571ns cycle=13738: SESSION_SETUP of session 73 on handle 79 without an installed key ends with CMD_STATUS 010, expected ERROR
    ERROR commands t=13957.879ns cycle=13958: SESSION_READ of session 73: valid 1, expected 0
    BENCH FAIL commands: 131 errors
+
+4. Insertion into Release 1.1's Database
+========================================
+
+``eco1_insert.py`` changes release 1.1's final database in the steps below, and the release's
+route ECO (specification, section 11.2) then runs unchanged in the variant, followed by its
+finish, GDS, views (``build/views_eco1``), sign-off and the project's own checks (``make
+eco1-signoff``).
+
+1. Registers are matched by name. A register is changed when its next-state cone in the new
+   netlist reads a new register, since the new flops hold the only new state. The script stops
+   if a macro input, an output port or a clock gate's enable reads a new register. The 256
+   key-installed flops and the flop that holds the flag of the command's handle are new, and
+   ``command_state[1]``, ``command_state[3]``, ``command_state[5]`` and ``command_error`` of the
+   command sequencer are changed.
+2. The cone of each changed and new register is copied from the new netlist as new cells
+   (``eco1_g*``) and nets (``eco1_n*``). It reads the released nets at register outputs, macro
+   outputs and ports. The new flops become SDFH scan flops under their synthesized names.
+   Gates that are left without a load are swept.
+3. The fillers are removed. Each new cell starts at the mean position of its neighbours and is
+   legalized with every other cell locked and 2 free sites on each side, and the script stops
+   if a start cell moves (``runs/eco1_r18.rst`` gives the runs with no padding and with 8 sites).
+4. The new flops are grouped into clock leaves of 16 or fewer, of nearly equal size. Each group
+   gets a new BUFx12 leaf buffer (``eco1_clkbuf_leaf_*``) at its centre, whose input joins the
+   parent net of the nearest free leaf of the register tree. A free leaf is driven by a buffer,
+   clocks flops only (besides the tree's dummy loads) and has no clock gate above it. A parent
+   net takes at most four new leaves.
+5. Each of the eight ``clk`` chains takes 32 or 33 new flops, at the link where they add the
+   least wire, and the chain file is written anew (``scan_chains_cts.txt`` of the variant).
+6. Every net whose pins changed loses its wires and global routes.
