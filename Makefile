@@ -42,7 +42,8 @@ early: place
 
 # Each database goes with the chain file of its own stage: the clock tree step
 # writes the reordered chains beside the placement's.
-CHECK_RUN = CHECK_RESULTS=$(FLOW_RESULTS) CHECK_LOGS=$(FLOW_LOGS)
+CHECK_KEY ?= tls_record_engine.check_placed_design
+CHECK_RUN  = CHECK_RESULTS=$(FLOW_RESULTS) CHECK_LOGS=$(FLOW_LOGS) CHECK_KEY=$(CHECK_KEY)
 
 check-placed: place
 	$(CHECK_RUN) CHECK_ODB=$(PLACED_ODB) CHECK_CHAINS=$(PLACED_CHAINS) \

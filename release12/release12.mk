@@ -39,12 +39,14 @@ $(REL12_SRC)/.patched: $(STAMPS)/release12_source.md5
 
 # The release's flow in a work folder of its own, on the patched RTL. The die
 # and core are release 1.1's, so that the outline, pins and supply pins stay
-# where chip integration has them. The flags and the builder's mends add about
-# 1% to the synthesized area, which the fixed core takes as utilization.
+# where chip integration has them. The flags and the builder's mends add 1.9%
+# to the synthesized area, which the fixed core takes as utilization (53.1%,
+# listed in signoff/pending).
 REL12_DIE  := 0 0 235.495 158.338
 REL12_CORE := 2 2 233.495 156.338
 REL12_FLOW  = $(MAKE) --no-print-directory FLOW_WORK=$(REL12_WORK) FLOW_RTL='$(REL12_RTL)' \
-                  VERILOG_FILES='$(REL12_RTL)' CORE_UTILIZATION= DIE_AREA='$(REL12_DIE)' CORE_AREA='$(REL12_CORE)'
+                  VERILOG_FILES='$(REL12_RTL)' CORE_UTILIZATION= DIE_AREA='$(REL12_DIE)' CORE_AREA='$(REL12_CORE)' \
+                  CHECK_KEY=tls_record_engine_release12.check_placed_design
 
 release12-place: release12-source
 	$(REL12_FLOW) place

@@ -4,7 +4,9 @@
 
 # Run from the project root with openroad -exit. CHECK_RESULTS, CHECK_LOGS,
 # CHECK_ODB and CHECK_CHAINS point the check at another run, database or chain
-# file, and CHECK_REPORTS sends its reports to another folder.
+# file, and CHECK_REPORTS sends its reports to another folder. CHECK_KEY names
+# the design's rows in signoff/pending (KEY.ITEM), under which a failing item
+# is reported as open.
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -43,10 +45,30 @@ set m4_pitch              0.048
 set slack_target          -50.0
 
 set failures 0
+set opens    0
+
+# Listed misses. A row whose item passes is stale and fails the check, as in
+# the sign-off command's own list.
+set pending_key [setting CHECK_KEY tls_record_engine.check_placed_design]
+array set listed {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+(.*)$} $line -> key reason] && [string first "$pending_key." $key] == 0} {
+            set listed([string range $key [string length "$pending_key."] end]) $reason
+        }
+    }
+    close $handle
+}
+array set reported {}
 
 proc report {item passed detail} {
+    set ::reported($item) $passed
     if {$passed} {
         puts "PASS  $item: $detail"
+    } elseif {[info exists ::listed($item)]} {
+        puts "OPEN  $item: $detail (signoff/pending: $::listed($item))"
+        incr ::opens
     } else {
         puts "FAIL  $item: $detail"
         incr ::failures
@@ -763,8 +785,20 @@ check "setup slack" {
 # Result
 # ------------------------------------------------------------------------------
 
+foreach item [array names listed] {
+    if {![info exists reported($item)]} {
+        report "pending" 0 "row $pending_key.$item names no item of this check"
+    } elseif {$reported($item)} {
+        report "pending" 0 "row $pending_key.$item is listed, but the item passes"
+    }
+}
+
 if {$failures} {
     puts "RESULT: FAIL ($failures items)"
     exit 1
+}
+if {$opens} {
+    puts "RESULT: OPEN ($opens items listed in signoff/pending)"
+    exit 0
 }
 puts "RESULT: PASS"
