@@ -805,7 +805,9 @@ the record builder's mends (RTL and testbench). The copy goes through the releas
 synthesis to GDS in a work folder of its own (``build/flow_release12``), with every script and
 setting of release 1.1 but one. The die (0, 0) to (235.495, 158.338) um and the core from
 (2, 2) um to 2 um inside the die are given in place of the utilization, so that the outline, the
-pins and the supply pins stay where release 1.1 has them. The sign-off configuration is
+pins and the supply pins stay where release 1.1 has them. Release 1.2 synthesizes to
+18,954 um² with the SRAMs, 1.9% more than release 1.1, so the starting utilization is 53.1%
+rather than 52% (run R20). The sign-off configuration is
 ``signoff/tls_record_engine_release12.toml``, with the same limits (``make signoff``).
 
 The script ``eco/eco1_insert.py`` and the ``make eco1`` targets, which insert the key-installed

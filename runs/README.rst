@@ -47,8 +47,8 @@ R7 to R9 give the sign-off figures of the routed design with propagated clocks
 and extracted parasitics, its worst hold slack over all corners, the router markers that
 sign-off judges (R8's came from wires that its ECO's extraction had rewritten), and the cell area
 with hold and tree buffers. R15's and R16's DRC figure is the routing check's markers and the layout deck's judged markers
-together (R15: 303 and 68; R16: 48 and 15). R18's DRC figure is its detailed router's count when it was stopped. ``signoff.csv`` is written by the sign-off command
-(``--record``) and holds R13's main figures, since R15 and R16 failed sign-off. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
+together (R15: 303 and 68; R16: 48 and 15). R18's DRC figure is its detailed router's count when it was stopped. R20's DRC figure is the routing check's one marker, and its area is sign-off's cell area. ``signoff.csv`` is written by the sign-off command
+(``--record``) and holds R13's main figures, since R15 and R16 failed sign-off, and R20's under the name of release 1.2's configuration. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
 of 35,561 um².
 
 .. table::
@@ -76,6 +76,7 @@ of 35,561 um².
    R17   GDS (sign-off)   +7.4 ps    0         +7 ps  0                         0      10,636
    R18   detailed route   n/a        n/a       n/a    0                         855    n/a
    R19   GDS (sign-off)   -87.1 ps   -167 ps   -6 ps  0                         0      10,842
+   R20   GDS (sign-off)   +8.0 ps    0         +5 ps  0                         1      11,054
    ===== ================ ========== ========= ====== ========================= ====== ===========
 
 P4 reproduced P3 bit for bit, with equal database checksums from the floorplan on. Global
@@ -192,6 +193,11 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
                                       flags' read path, hold -5.8 ps, 40 slew pins,
                                       one resized cell moved, 384 GHASH registers
                                       undecided in equiv); own checks pass
+   R20   release 1.2, clean checkout  ``make release12-final`` of 1e47198, the patched  ``release12_r20.rst``
+         to GDS                       sources in release 1.1's die: route clean;
+                                      SIGNOFF FAIL, 26 passed, one corner-spacing
+                                      marker (routing) and one clock pin at 73.9 ps
+                                      (clocks); utilization 53.1% listed
    ===== ============================ ================================================ ===============================
 
 3. Run P8
