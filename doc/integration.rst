@@ -12,12 +12,14 @@ TLS Record Engine Integration Notes
 ``tls_record_engine`` is delivered as one flat hard macro on the ASAP7 PDK, clocked at 1.0 GHz.
 The flow generator abuts its west edge, the segmenter sits across a channel on its east edge, and
 APB, clocks, resets and test ports enter on the south edge. The north edge has no pins. The block
-contains seven ``fakeram_256x128`` SRAMs in one row along its north edge. It is signed off: run
-R13 (commit bc7bad1), ``make signoff`` from a clean checkout, printed SIGNOFF PASS.
+contains seven ``fakeram_256x128`` SRAMs in one row along its north edge. Release 1.1 is signed
+off: run R13 (commit bc7bad1), ``make signoff`` from a clean checkout, printed SIGNOFF PASS.
+Release 1.2 keeps release 1.1's outline, pins and supply pins and is not signed off yet (section
+13).
 
 Values that the flow scripts and constraints set are given as design values. Figures measured on
 a run are kept in tables of their own, and every one of them comes from run R13 (commit
-bc7bad1). The tables of pin positions, supply pins, wire length and scan chains are written by
+bc7bad1) of release 1.1, except in section 13. The tables of pin positions, supply pins, wire length and scan chains are written by
 ``make integration-tables`` from the run's final database, its chain file and its sign-off
 report, and are given here as written.
 
@@ -457,3 +459,35 @@ such a setup ends with ``ERROR`` (section 8). The weaknesses below are known and
   SS, which gives the standard cells 265 mW against 27.2 mW with the workload. The figures of
   section 10 are those of sign-off.
 * The capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not a signed-off mode.
+
+13. Release 1.2
+===============
+
+Release 1.2 is laid out anew from release 1.1's RTL with the key-installed flags and the record
+builder's mends, in release 1.1's die and core (TLS Record Engine Specification, section 11.3).
+Its LEF view equals release 1.1's but for its generator line, so the outline, the pin
+positions and layers of section 3 and the supply pins of section 4 hold unchanged. Software must
+install every key handle again after a core reset (section 8), and the flow generator's
+``pay_tkeep`` on a ``pay_tlast`` beat is read as its run of enables from lane 0 (specification,
+sections 4.3 and 6). Run R20 (a clean checkout of 1e47198) gives the figures below. R20 printed
+SIGNOFF FAIL on one corner-spacing marker on M3 and one clock pin at 73.9 ps at TT (limit
+60 ps), so these figures may still move with the ECO that mends them. The maximum insertion
+delay is that of the same flop (``keystream_j0``), 33 ps above the 99th percentile. The views are
+committed in ``views/release12``, and the views check timed every port through them within
+0.16 ps of the flat design.
+
+.. table::
+
+   ================================= ==========================================================
+   Figure                            R20
+   ================================= ==========================================================
+   setup, SS                         +8.0 ps (GHASH digit loop)
+   hold, SS / TT / FF                +18.5 / +9.2 / +4.6 ps
+   ``clk`` insertion, SS             337.7 / 383.0 / 456.0 ps (min / mean / max), skew 118.3 ps
+   ``clk`` insertion, FF             204.7 / 234.3 / 289.1 ps, skew 84.3 ps
+   port register skew, ``clk``, SS   36.2 ps from the mean (at most 50 ps), sign-off
+   power, workload                   76.6 mW, of which SRAMs 47.7 mW
+   static drop ``VDD`` / ``VSS``     1.68% (11.8 mV) / 1.85% (12.9 mV)
+   left for the chip's grid          1.15% (8.1 mV), set by ``VSS``
+   ================================= ==========================================================
+

@@ -115,3 +115,35 @@ R13) are listed below.
    die                         37,287.8 um²            37,287.8 um²
    router markers at sign-off  0                       1
    =========================== ======================= =======================
+
+4. Own checks
+=============
+
+The project's own checks on R20's final database gave the results below (``make
+release12-checks``; the scan shift took 818 s in Icarus).
+
+.. table::
+
+   ===================== ==========================================================================
+   Check                 Result
+   ===================== ==========================================================================
+   scan shift            pass, all nine chains (8 ``clk`` chains of 1,359 to 1,360 flops and 352
+                         on ``apb_pclk``)
+   four-state reset      pass
+   SLVT share            pass, 4.17% (limit 28%)
+   floorplan check       open: every item passes but the starting utilization, 53.1% against
+                         52% +- 1 (18,954 um² synthesized with SRAMs over release 1.1's core of
+                         35,673 um²), listed in ``signoff/pending``
+   clock report          ``clk`` at SS 337.7 / 383.0 / 456.0 ps (min / mean / max), skew 118.3 ps;
+                         at FF 204.7 / 234.3 / 289.1 ps, skew 84.3 ps; the maximum at
+                         ``keystream_j0``, 33 ps above the 99th percentile (423.0 ps)
+   views check           pass in both modes, every port within 0.16 ps (limit 5 ps)
+   ===================== ==========================================================================
+
+5. Open
+=======
+
+The corner-spacing marker and the clock pin need an ECO on R20's routed database and sign-off
+again. The starting utilization misses because release 1.2 keeps release 1.1's core: a core at
+52% would need a die of about 38,000 um², over the specification's 37,600 um², and a die at
+that limit would give 52.6%, at the cost of new pin positions. No release run has been made.

@@ -9,39 +9,43 @@ the south edge. The design holds three AES cores, a 32-bit digit-serial GHASH un
 builder, the context controller with five 256x128 context banks and the key table with two
 256x128 key banks.
 
-![Routed layout of run R13](runs/images/routed_r13.png)
+![Routed layout of run R20](runs/images/routed_r20.png)
 
-Routed layout of run R13: SRAMs (grey boxes) in the north row, and the flops of each unit in its
-colour: AES cores red, GHASH unit blue, record builder green, context controller orange, APB
-registers purple. Gates, buffers and fillers, which flat synthesis and the flow name without a
-unit, are not drawn.
+Routed layout of run R20 (release 1.2): SRAMs (grey boxes) in the north row, and the flops of
+each unit in its colour: AES cores red, GHASH unit blue, record builder green, context controller
+orange, APB registers purple. Gates, buffers and fillers, which flat synthesis and the flow name
+without a unit, are not drawn.
 
 ## Targets and results
 
-The figures below come from run R13, `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from a
-clean checkout of commit `bc7bad1` (`runs/closure_r13.rst`), its whole sign-off run and the
-project's own checks on its final netlist and database. Timing is at SS (0.63 V, 100 C) and FF
-with 5% OCV, 10% on the SRAMs, 30 ps setup and 8 ps hold uncertainty, propagated clocks and
-extracted parasitics. R13 printed SIGNOFF PASS, and its own checks passed.
+Release 1.2 is the design that this repository now builds (section Release 1.2). Its figures
+below come from run R20, `make release12-final THREADS=12` from a clean checkout of commit
+`1e47198`, followed in the same checkout by its views, the whole sign-off run with `--record`
+and the project's own checks (`runs/release12_r20.rst`). The flow's inputs are the same at
+`731030d`, to which the checkout was pulled during the run. Timing is at SS (0.63 V, 100 C) and
+FF with 5% OCV, 10% on the SRAMs, 30 ps setup and 8 ps hold uncertainty, propagated clocks and
+extracted parasitics. R20 printed SIGNOFF FAIL, with 26 checks passing and two failing on one
+item each: one corner-spacing marker on M3 (routing) and one clock pin at 73.9 ps (clocks). The
+last column gives release 1.1's figures (run R13, commit `bc7bad1`, SIGNOFF PASS).
 
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| Core clock | 1.0 GHz, setup met at SS | worst setup slack +7.4 ps at SS in func (GHASH digit loop); met in both modes at every corner | sign-off, R13 |
-| Hold at SS and FF | no violation | +15.1 ps at SS, +11.5 ps at TT, +6.7 ps at FF | sign-off, R13 |
-| Slew, load, fanout | Liberty limits (320 ps slew) | met at every pin in both modes and all corners | sign-off, R13 |
-| Clock pin slew | 60 ps at TT | 50.6 ps worst of 10,850 clock pins | sign-off, R13 |
-| Block interval within a record | 4.0 cycles | 4.000 cycles | bench run `workload` |
-| Cipher latency, fixed | at most 7 cycles | 5 (minimum 5) in every run without east back-pressure | bench |
-| Tag latency, fixed | at most 15 cycles | 15 (minimum 15) in every run without east back-pressure | bench |
-| Static IR drop | at most 3% per rail | VDD 1.46% (10.2 mV), VSS 1.72% (12.0 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off, R13 |
-| SLVT share | at most 28% of cells | 3.94% | `make slvt-share`, R13 |
-| Starting utilization | 52% | 52.1% (18,601 um2 synthesized with SRAMs / 35,673 um2 core) | `make check-final`, R13 |
-| Outline | 1.5:1, long side west-east; die at most 37,600 um2 | core 231.4 x 154.2 um (1.501), die 235.5 x 158.3 um (37,287.8 um2) | `make check-final` and sign-off, R13 |
-| Size | about 50,000 cells, 7 SRAMs | 61,127 logic cells synthesized (65,195 with buffers and ties), 73,199 placed with tree, hold and ECO buffers, 7 SRAMs | sign-off, R13 |
-| Routing, DRC, LVS, antennas | clean | router 0, DRC 0 outside stock-block classes, LVS trace clean; antenna not applicable (no rules in the kit) | sign-off, R13 |
-| Power (workload) | reported | 74.9 mW (SRAMs 47.7 mW) | sign-off, R13 |
-| Clock insertion and skew | reported | clk at SS 348 / 388 / 422 ps (min / mean / max), skew 75 ps; at FF 204 / 237 / 260 ps, skew 55 ps; the same in both modes | `make clock-report`, R13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | sign-off, R13 |
+| Target | Required | Release 1.2, R20 | Source | Release 1.1, R13 |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz, setup met at SS | worst setup slack +8.0 ps at SS in func (GHASH digit loop); met in both modes at every corner | sign-off | +7.4 ps |
+| Hold at SS and FF | no violation | +18.5 ps at SS, +9.2 ps at TT, +4.6 ps at FF (a scan input) | sign-off | +15.1 / +11.5 / +6.7 ps |
+| Slew, load, fanout | Liberty limits (320 ps slew) | met at every pin in both modes and all corners (worst 287.7 ps) | sign-off | met |
+| Clock pin slew | 60 ps at TT | **missed**: 73.9 ps at one of 11,246 clock pins (`keystream_j0`), every other pin within | sign-off | 50.6 ps |
+| Block interval within a record, no bubble at a same-session segment boundary | 4.0 cycles | 4.000 cycles in the workload; **missed** for runs of back-to-back one-beat segments, which add up to 2 cycles for each segment after the first; a block whose bytes come in more than four west beats takes a cycle for each beat past the fourth (specification section 7) | bench run `workload` | 4.000 |
+| Cipher latency, fixed | at most 7 cycles | 5 (minimum 5) in every run without east back-pressure | bench | 5 |
+| Tag latency, fixed | at most 15 cycles | 15 (minimum 15) in every run without east back-pressure | bench | 15 |
+| Static IR drop | at most 3% per rail | VDD 1.68% (11.8 mV), VSS 1.85% (12.9 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off | 1.46% / 1.72% |
+| SLVT share | at most 28% of cells | 4.17% | `make slvt-share` | 3.94% |
+| Starting utilization | 52% | **missed**: 53.1% (18,954 um2 synthesized with SRAMs over release 1.1's core of 35,673 um2), 0.1 point outside the check's 52% +- 1 | `make check-final` | 52.1% |
+| Outline | 1.5:1, long side west-east; die at most 37,600 um2 | core 231.4 x 154.2 um (1.501), die 235.5 x 158.3 um (37,287.8 um2), release 1.1's; LEF view equal to release 1.1's but for its first line | `make check-final` and sign-off | the same |
+| Size | about 50,000 cells, 7 SRAMs | 63,616 logic cells synthesized (68,002 with buffers and ties), 76,299 placed with tree, hold and ECO buffers, 7 SRAMs | sign-off | 61,127 / 65,195 / 73,199 |
+| Routing, DRC, LVS, antennas | clean | **routing missed**: 1 corner-spacing marker on M3 that the router did not report; DRC 0 outside stock-block classes, LVS trace clean; antenna not applicable (no rules in the kit) | sign-off | clean |
+| Power (workload) | reported | 76.6 mW (SRAMs 47.7 mW) | sign-off | 74.9 mW |
+| Clock insertion and skew | reported | clk at SS 338 / 383 / 456 ps (min / mean / max), skew 118 ps, the maximum at the far flop `keystream_j0` (99th percentile 423 ps); at FF 205 / 234 / 289 ps, skew 84 ps; the same in both modes | `make clock-report` | clk at SS 348 / 388 / 422 ps, skew 75 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, routing and clocks fail; lock, frozen, antenna, levels, faults and record not applicable | sign-off | SIGNOFF PASS |
 
 `AES_CORES` is 3. Synthesis gave 59,101 cells with two cores, 65,641 with three and 72,567 with
 four. Two cores miss the block rate and cannot hold the fixed tag latency on runs of one-beat
@@ -58,60 +62,57 @@ The RTL is frozen at commit `569eae9`. Later RTL changes need a reason from a re
 a failing test. One change since: a SESSION_READ result is loaded into `DATA0` to `DATA3` when
 the command finishes, with `BUSY`, instead of when the acknowledge arrives, after the `commands`
 run with `apb_pclk` sliding against `clk` read the result while `BUSY` was set (commit `d2506db`).
+`rtl/` and the testbench sources in `tb/` are release 1.1's, and release 1.2's RTL and bench
+changes are the patches of section Release 1.2.
 
 ## Release 1.2
 
-Release 1.2 is functional ECO 1: 256 key-installed flags, and a `SESSION_SETUP` on a handle not
-installed since the last core reset ends with `ERROR` (interface change below). It is made on
-release 1.1's final database, so that release 1.1 still rebuilds exactly and stays signed off.
-The RTL, testbench, model and case changes are patches in `eco/` that `make` applies to a copy
-under `build/eco1/src`. The copy is synthesized with the release's settings, and
-`eco/eco1_insert.py` copies the changed registers' cones into the released database, sweeps the
-dead gates, places only the new cells, gives the new flops 17 new leaf buffers of the register
-tree and stitches 32 or 33 of them into each `clk` chain. The release's route ECO then repairs, routes
-and fills (specification section 11.3, `runs/eco1_r18.rst`). It has its own sign-off
-configuration, `signoff/tls_record_engine_eco1.toml`, with the same limits, a `[frozen]` table
-whose start is release 1.1's final database, and its own targets. The `commands` run carries the
-new rule, and `make eco1-rule-on-release` shows that it fails on release 1.1's RTL.
+Release 1.2 is release 1.1 with two changes, laid out anew with release 1.1's die and core
+(specification, section 11.3). Release 1.1's RTL, testbench and scripts stay as they are, and
+`make signoff-release11` still rebuilds and signs off its database. The changes are patches that
+`make` applies to a copy of the sources under `build/release12/src`:
 
-Release 1.2 is not declared: the ECO is not signed off. Run R19, `make eco1-signoff` of
-`a08f3dc` on the final database of run R17 (release 1.1 rebuilt), reached the GDS with a clean
-route and printed SIGNOFF FAIL, failing slack, electrical, frozen, goals and equiv. Its figures
-beside release 1.1's (R17, equal to R13's) are listed below.
+- `eco/`: 256 key-installed flags, and a `SESSION_SETUP` on a handle not installed since the last
+  core reset ends with `ERROR` (interface change below, `eco/README.rst`);
+- `release12/`: four mends of the record builder (`release12/README.rst`). A beat taken after a
+  short piece and kept for the next piece no longer holds a command's drain, which hung the
+  command when that piece's descriptor had not been accepted. The byte count of a `pay_tlast`
+  beat is its run of enables from lane 0, lanes past it are zero plaintext, and a beat that
+  counts more bytes than the piece needs counts in `ERR_LENGTH`. A short same-session segment
+  no longer adds up to 5 cycles to its record (slot 1 loads as slot 0 advances, and the entry
+  portion's first beat is planned a cycle ahead). A second E(K, J0) register takes
+  back-to-back one-beat records from gaps of up to 19 cycles to the 10 or 11 of specification
+  section 7.
 
-| Figure | Release 1.1 (R17) | ECO 1 (R19) |
-|---|---|---|
-| Setup at SS | +7.4 ps | -87.1 ps, 3 endpoints (key handle through the flags' read to `command_state`) |
-| Hold at FF | +6.7 ps | -5.8 ps, 2 scan inputs of new flops |
-| Slew | met | 40 inputs of new gates over 320 ps, worst 355.1 ps |
-| Cells | 73,199 placed | 1,336 added, 13 removed, 4 resized, 1 moved (frozen figures) |
-| Die | 37,287.8 um2 | 37,287.8 um2, outline, pins and pin order unchanged |
-| Power, IR drop | 74.9 mW, VSS 1.72% | 75.6 mW, VSS 1.72% |
-| Clock at SS | skew 74.5 ps, max 422.3 ps | skew 79.4 ps, max 427.3 ps (a new flop) |
-| Routing, DRC, LVS | clean | clean |
-| Equivalence | proved | 384 GHASH registers undecided against the new synthesis; `rtl` and `gatesim` pass |
+The copy goes through the release's flow in `build/flow_release12` and has its own sign-off
+configuration, `signoff/tls_record_engine_release12.toml`, with the same limits (`make signoff`).
+The bench cases of the mends go into existing runs, and `make release12-faults` shows them
+failing on the RTL without the mends (`tests/release12/faults_before_mend.sh`). The `commands`
+run carries the key rule, and `make eco1-rule-on-release` shows it failing on release 1.1's
+RTL. ECO 1's insertion into release 1.1's database (`eco/eco1_insert.py`, `make eco1`,
+`signoff/tls_record_engine_eco1.toml`, runs R18 and R19 in `runs/eco1_r18.rst`) is not used by
+release 1.2 and runs neither in `make signoff` nor in continuous integration; it was last run at
+commit `d602c0b`.
 
-The scan shift through all nine chains with the new flops, the four-state reset simulation, the
-SLVT share (4.26%), the floorplan check and the views check passed on R19, and its LEF view
-equals release 1.1's. Since R19, the flag of the command's handle is read into a flop and
-tested in the first cycle of the setup's drain, the new cells are legalized with 2 sites of
-padding (R19 used 8, R18 none and could not be routed), and the new flops are split evenly over
-leaves and chains. On the placement estimate the ECO's worst setup is then +5.8 ps, against
--441.4 ps in R19's placement. No routed run, no sign-off and no release run has used these
-changes, and the ECO's views and `runs/signoff.csv` row are not committed yet
-(`runs/eco1_r18.rst`).
+Release 1.2 is not declared. Run R20 printed SIGNOFF FAIL on one routing marker and one clock
+pin, and the starting utilization is 53.1% (targets table above). No release run has been made.
+A further mend for runs of one-beat segments is kept as `release12/builder_segments_rtl.patch`,
+which nothing applies (`release12/README.rst`, section 4).
 
 ## Interface change of release 1.2
 
 Release 1.2 changes the interface of release 1.1. The engine keeps a key-installed flag for each
 of the 256 key handles, which `KEY_INSTALL` sets and every core reset (`rst_n`) clears, and a
-`SESSION_SETUP` on a handle whose flag is clear ends without draining, with
-`CMD_STATUS.ERROR`, and changes nothing. Installed keys therefore no longer survive a core reset, although the key banks keep
-their contents. After every core reset, chip software must install every key handle again
-before it sets a session up on it, and a setup that ends with `ERROR` means that its handle is
-not installed. An APB reset alone leaves the flags as they were. Ports, registers, the other
-commands, descriptors, latencies and the block rate are those of release 1.1 (TLS Record Engine
-Integration Notes, section 8, and TLS Record Engine Interface Behaviour, section 6).
+`SESSION_SETUP` on a handle whose flag is clear ends without draining, with `CMD_STATUS.ERROR`,
+and changes nothing. Installed keys therefore no longer survive a core reset, although the key
+banks keep their contents. After every core reset, chip software must install every key handle
+again before it sets a session up on it, and a setup that ends with `ERROR` means that its handle
+is not installed. An APB reset alone leaves the flags as they were (TLS Record Engine Integration
+Notes, section 8, and TLS Record Engine Interface Behaviour, section 6). The byte count of a
+`pay_tlast` beat is read as its run of enables from lane 0, so a beat with a hole in `pay_tkeep`
+or with more enables than the piece needs now counts in `ERR_LENGTH`
+(specification, sections 4.3 and 6). Ports, registers, the other commands, descriptors and the
+latencies are those of release 1.1.
 
 ## Release 1.1
 
@@ -124,8 +125,8 @@ change the tree) and documents. The release run, `signoff run signoff/tls_record
 among them); frozen, antenna, levels and faults not applicable. The commits after `25e0969`
 add a route of only the changed nets to the route ECO, behind the setting
 `tls_eco::route_scope` whose default, `full`, keeps R13's route, with its wire check, its test
-on a small block (`make eco-scratch-test`) and documents, and then ECO 1, which changes no file
-of release 1.1's flow stages. Run R17, `make signoff` of `a82d875` in the build folder of R15's
+on a small block (`make eco-scratch-test`) and documents, and then ECO 1 and release 1.2,
+which change no file of release 1.1's flow stages. Run R17, `make signoff` of `a82d875` in the build folder of R15's
 clean checkout (equal content stamps up to the detailed route), reproduced R13's figures and
 printed SIGNOFF PASS; runs R15 and R16 ran the other route setting and failed sign-off
 (below).
@@ -141,9 +142,8 @@ applicable.
 
 Release 1.1 is signed off: run R13, `make signoff` from a clean checkout of commit `bc7bad1`,
 reached the GDS and printed SIGNOFF PASS, and the project's own checks passed on it. Run R17
-rebuilt it as the start of ECO 1 with R13's figures, SIGNOFF PASS and passing own checks
-(`runs/eco1_r18.rst`). Release 1.2, ECO 1, is not signed off and not released (section Release
-1.2 above).
+rebuilt it with R13's figures, SIGNOFF PASS and passing own checks (`runs/eco1_r18.rst`). It was
+not rebuilt this time. Release 1.2 is not signed off (section Release 1.2).
 
 Closed: specification (`doc/specification.rst`), interface behaviour (`doc/interface.rst`),
 review table (`doc/design_review.rst`), integration notes for the chip team
@@ -164,9 +164,21 @@ to +6.7 ps (flow extraction). On R13 the sign-off command passes lock, design, b
 (99.5% of lines, 99.3% of branches), mutants (27 of 30 and 18 of 20 caught), gatesim, size,
 equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
 corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals (28
-checks), and `signoff/pending` is empty. The scan shift simulation (9 chains), the four-state
-reset simulation, the SLVT share, the floorplan check and the clock report pass on R13; the
-first four were each seen to fail on a bad input. Coverage and mutants run in CI.
+checks), and `signoff/pending` held no row of release 1.1. The scan shift simulation (9
+chains), the four-state reset simulation, the SLVT share, the floorplan check and the clock
+report pass on R13; the first four were each seen to fail on a bad input. Coverage and mutants
+run in CI.
+
+On release 1.2's run R20 the sign-off command passes design, bench, coverage (99.46% of lines,
+99.28% of branches), mutants (28 of 30 and 17 of 20 caught), gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, power, ir, drc, lvs, corners, parasitics, slack,
+electrical, sdc, constrained, exceptions, goals and rebuilt (26 checks), and fails routing and
+clocks on one item each (`runs/release12_r20.rst`). The project's own checks on R20 pass: the
+scan shift through all nine chains, the four-state reset simulation, the SLVT share (4.17%), the
+clock report and the views check (every port within 0.16 ps of the flat design in both modes);
+the floorplan check passes every item but the starting utilization, which is open (53.1%). The
+placement check reports an item as open only where `signoff/pending` lists it under the design's
+key, and fails on a listed item that passes; it was seen to fail on such a stale row.
 
 The hand-off views (`make views`: GDS, LEF, Liberty of both modes at SS and FF, netlists with
 and without supplies, SPEF per corner and SDC per mode) in `views/` were built by `make views`
@@ -180,11 +192,15 @@ A tree-stage trial cloned the clock gates by region and moved them towards the r
 (`runs/clock_gates_trial.rst`). Neither shortened the insertion delay or removed the delay
 buffers of the register tree, so neither is used.
 
-Open: no target and no check of release 1.1. Open for release 1.2: the ECO's timing (run R19
-missed setup by 87 ps on the path through the flags' read multiplexer, and hold by 6 ps on two
-new scan inputs), the routed run of the changes made since R19, its sign-off and own checks,
-the ECO's committed views and `runs/signoff.csv` row, a `make signoff` of both configurations
-from one clean checkout, and the release run. Open in the flow: a route ECO that routes only
+Open: no target and no check of release 1.1. Open for release 1.2, each listed in
+`signoff/pending` with its figure: the corner-spacing marker on M3 and the clock pin at 73.9 ps
+of run R20, which need an ECO on its routed database (a reroute of the two nets and a leaf
+buffer beside the far flop, whose leaf net reaches 96.7 um where the route ECO splits only
+beyond 120 um), then sign-off again; the starting utilization of 53.1% over release 1.1's core,
+which a core sized for 52% could only meet with a die over the specification's 37,600 um2
+(about 38,000 um2), while a die at that limit would give 52.6%; the loss of runs of one-beat
+segments (a mend written, not laid out); and the release run. ECO 1 on release 1.1's database
+(runs R18 and R19) stays unfinished and unused. Open in the flow: a route ECO that routes only
 what changed and is clean at sign-off. The known weaknesses follow.
 
 Known weaknesses: the route ECO routes every net again from the kept global routes, which costs
@@ -200,15 +216,16 @@ the wires of the other 73,134 nets, checked shape by shape; run R15 (clean check
 and run R16 (`265a2ed`, in R15's build folder), with that fixed, failed routing and drc on 48
 corner-spacing markers next to the new wires, which the scratch session's router had not
 reported. So the full route stays the default. Five
-mutants survive, none of which a check at the ports can catch (5, 29 and
+mutants of release 1.1 survive, none of which a check at the ports can catch (5, 29 and
 30 in the record builder change nothing in any reachable state, 98 and 107 in the command
 crossing's core side only change timing that the specification leaves free; `tb/README.rst`
 section 6); mutant 5 is proved silent, 29 and 30 are argued from the grant logic and probes.
-With ECO 1's patches mutant 92 survives too: it is equivalent (its term only counts at a
-record's first block, where no data job exists), but the sign-off command's proof ran out of
-its 17 s budget on the larger design, and the same proof ended proved in 17.7 s outside it. In
+Release 1.2's draw leaves 5, 32, 98, 108 and 114: 32 (the GHASH job queue's carry) changes no
+output, argued from the grant rule and a probe, and 114 only lets a record's last beat be taken
+earlier, which no rule at the ports forbids (`release12/README.rst`). In
 release 1.1 a session set up on a key handle that was never installed is accepted, and release
-1.2 refuses it. `packet_count` is not
+1.2 refuses it. In release 1.2 the mend for runs of one-beat segments is
+written but not laid out, and the bench covers pairs of one-beat segments only. `packet_count` is not
 checked against the layout for a valid session. The flow generator must split a piece's last
 beat where it would complete two plaintext east beats, and a type byte alone on lane 0 after a
 segment's last beat is timed from the beat before it (specification section 7). OpenSTA passes no
@@ -223,17 +240,23 @@ power and IR drop as such).
 
 ## Use
 
-    make test          # unit tests, reference-model vectors, sign-off design, bench, coverage, mutants,
-                       # the proof that mutant 5 is silent (make mutant-proof), and the same for
-                       # ECO 1's patched copy (eco1-model-test, eco1-rule-on-release, eco1-bench)
-    make ci            # test, then the flow through placement, its checks and the early sign-off
-    make final         # synthesis to GDS into build/flow (FLOW_WORK sets another folder)
+    make test          # unit tests, reference-model vectors, release 1.1's sign-off design, bench,
+                       # coverage and mutants, the proof that mutant 5 is silent, and for release
+                       # 1.2 its model test, the key rule on release 1.1's RTL, the builder tests
+                       # on the unmended RTL (release12-faults) and its bench (release12-bench)
+    make ci            # test, then release 1.2's flow through placement, its checks and the early
+                       # sign-off
+    make signoff       # release 1.2 (make release12-signoff): the patched copy through the flow
+                       # to GDS in build/flow_release12, its views, the whole sign-off run, then the
+                       # project's own checks
+    make signoff-release11  # the same for release 1.1 from rtl/ as released, in build/flow
+    make release12-source   # ECO 1's and the builder's patches applied to a copy in build/release12/src
+    make release12-final    # the patched copy to GDS (release12-place stops after placement)
+    make release12-views    # its views into build/views_release12; release12-checks: its own checks
+    make final         # release 1.1 from synthesis to GDS into build/flow (FLOW_WORK sets another folder)
     make eco           # the route ECO alone, on the detailed-routed database
-    make signoff       # make final, the whole sign-off run, then the project's own checks, for
-                       # release 1.1 and then for ECO 1 (make eco1-signoff)
-    make eco1-source   # the eco/ patches applied to a copy of the sources in build/eco1/src
-    make eco1          # ECO 1 on the released final database to its own GDS (variant eco1)
-    make eco1-signoff  # make eco1, its views in build/views_eco1, its sign-off and own checks
+    make eco1          # ECO 1 inserted into release 1.1's final database (not used by release 1.2;
+                       # eco1-signoff for its sign-off, last run at d602c0b)
     make eco-footprint-test  # the route ECO's swap check on a flavour swap and an outline change
     make eco-scratch-test    # the route ECO's scratch route and wire check on the flow's small
                              # example block (gcd): must pass on its result, fail on a bad one
@@ -251,8 +274,8 @@ end in Icarus), `make xcheck` (four-state reset simulation in Icarus), `make slv
 clock-report` (insertion delay, skew and clock slew per mode and corner) and `make views-check`
 (each port's setup and hold slack through the Liberty views of each mode against the flat
 design, 5 ps at most). `make signoff` builds the views ahead of the sign-off command, which
-compares them with the committed ones in `views/`, runs the checks after it and fails if any
-fails.
+compares them with the committed ones in `views/release12` (`views/` for release 1.1), runs
+the checks after it and fails if any fails.
 
 The test command of continuous integration is `make ci` (`.ci/run`).
 
