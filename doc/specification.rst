@@ -457,7 +457,7 @@ cycle. A record adds three GHASH jobs (header, length block, and a separate last
 type byte stands alone) and one AES job (E(K, J0)). The block interval is measured over the
 plaintext of records that span several segments, from the acceptance of a record's first payload
 beat to the acceptance of its last, less one cycle for each beat past the fourth of a block,
-divided by its number of 16-byte blocks.
+divided by its number of 16-byte blocks. Records with a run of one-beat segments are not counted.
 
 **Cipher latency.** The latency of a ciphertext beat is counted from the cycle in which the west
 beat that completes an east beat is accepted to the cycle in which that east beat is first presented
