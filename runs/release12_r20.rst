@@ -87,7 +87,13 @@ the class that sign-off finds and the router does not report, as in run R16. The
 driver ``wire7500`` (BUFx16f), while the other six lie near the driver. The route ECO splits a
 leaf net only where a sink lies beyond 120 um, so this one was left. Both want an ECO on R20's
 routed database, a reroute of the two nets and a leaf buffer halfway to the far flop, and then
-sign-off again. Neither has been made, and both stand in ``signoff/pending``.
+sign-off again. Neither has been made, and both stand in ``signoff/pending``. With those rows
+committed, the same sign-off run on R20's build at commit b54e9ef (``-j 6``, without
+``--record``) printed the line below, the ``record`` check comparing with the committed figures.
+
+.. code-block:: text
+
+   SIGNOFF OPEN tls_record_engine_release12 (not signed off): 27 passed; open: routing, clocks; not applicable: lock, frozen, antenna, levels, faults
 
 Every other check passed: equivalence of every register, output, clock, reset and macro input
 against the patched copy's synthesis; the bench on RTL (12 runs), on the synthesized and on the

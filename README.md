@@ -95,7 +95,9 @@ release 1.2 and runs neither in `make signoff` nor in continuous integration; it
 commit `d602c0b`.
 
 Release 1.2 is not declared. Run R20 printed SIGNOFF FAIL on one routing marker and one clock
-pin, and the starting utilization is 53.1% (targets table above). No release run has been made.
+pin, and the starting utilization is 53.1% (targets table above). With both misses listed in
+`signoff/pending`, the same sign-off run on R20's build at commit `b54e9ef` printed SIGNOFF
+OPEN, 27 passed (record among them), open routing and clocks. No release run has been made.
 A further mend for runs of one-beat segments is kept as `release12/builder_segments_rtl.patch`,
 which nothing applies (`release12/README.rst`, section 4).
 
