@@ -122,11 +122,20 @@ utl::info FLW 978 "Leaf buffers moved to their sinks: $leaf_moved"
 # In run R9 one sink lay 147 um from its leaf buffer, and its clock pin's slew
 # at TT was 107 ps against 60. The next farthest, at 105 um, met the limit.
 # The sinks beyond two thirds of the reach move to a new buffer halfway
-# between the leaf's driver and their centre.
+# between the leaf's driver and their centre. In run R20 a leaf of six flops
+# whose buffer had moved to their centre still reached one outlying flop
+# 96.7 um away, at 73.9 ps at TT, while leaves of eight flops at up to 82 um
+# met the limit. A variant of the flow may give leaves, whose sinks are all
+# flop clock pins, a shorter reach in TLS_LEAF_REACH (um); without it every
+# net has the same reach.
 set clock_reach  100.0
+set leaf_reach   $clock_reach
+if {[info exists ::env(TLS_LEAF_REACH)] && $::env(TLS_LEAF_REACH) ne ""} {
+    set leaf_reach $::env(TLS_LEAF_REACH)
+}
 set clock_buffer BUFx12_ASAP7_75t_L
-set reach        [expr {$clock_reach * $dbu}]
 set split        0
+utl::info FLW 979 [format "Far-sink reach %.1f um, %.1f um on leaves." $clock_reach $leaf_reach]
 
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -137,14 +146,19 @@ foreach net [$block getNets] {
         continue
     }
     set sinks {}
+    set leaf  1
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
             lappend sinks $iterm
+            if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
         }
     }
     if {[llength $sinks] < 2} {
         continue
     }
+    set reach [expr {($leaf ? $leaf_reach : $clock_reach) * $dbu}]
     lassign [$driver getAvgXY] ok driver_x driver_y
     set far      {}
     set farthest 0

@@ -61,9 +61,16 @@ $(STAMPS)/floorplan.md5: flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan
 $(STAMPS)/place.md5: flow/scan_stitch.tcl FORCE
 	$(content_stamp)
 
+# A variant of the flow may give the tree's leaves a shorter far-sink reach
+# (flow/clock_leaves.tcl); the setting is part of the tree stage's stamp.
+TLS_LEAF_REACH ?=
+export TLS_LEAF_REACH
+
 $(STAMPS)/cts.md5: flow/backend.mk flow/pre_cts.tcl flow/clock_leaves.tcl flow/scan_heads.tcl flow/clock_balance.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl \
                    flow/post_cts.tcl FORCE
-	$(content_stamp)
+	@mkdir -p $(STAMPS)
+	@{ cat $(filter-out FORCE,$^); echo 'TLS_LEAF_REACH=$(TLS_LEAF_REACH)'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/route.md5: flow/backend.mk flow/grt_hold.tcl FORCE
 	$(content_stamp)

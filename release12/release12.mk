@@ -5,7 +5,8 @@
 REL12          := build/release12
 REL12_SRC      := $(REL12)/src
 REL12_PATCHES  := eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco1_model.patch eco/eco1_cases.patch \
-                  release12/builder_rtl.patch release12/builder_tb.patch
+                  release12/builder_rtl.patch release12/builder_tb.patch \
+                  release12/builder_segments_rtl.patch
 REL12_RTL      := $(patsubst rtl/%,$(CURDIR)/$(REL12_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 REL12_WORK     := $(CURDIR)/build/flow_release12
 REL12_RESULTS  := $(REL12_WORK)/results/asap7/tls_record_engine/base
@@ -46,7 +47,7 @@ REL12_DIE  := 0 0 235.495 158.338
 REL12_CORE := 2 2 233.495 156.338
 REL12_FLOW  = $(MAKE) --no-print-directory FLOW_WORK=$(REL12_WORK) FLOW_RTL='$(REL12_RTL)' \
                   VERILOG_FILES='$(REL12_RTL)' CORE_UTILIZATION= DIE_AREA='$(REL12_DIE)' CORE_AREA='$(REL12_CORE)' \
-                  CHECK_KEY=tls_record_engine_release12.check_placed_design
+                  CHECK_KEY=tls_record_engine_release12.check_placed_design TLS_LEAF_REACH=80
 
 release12-place: release12-source
 	$(REL12_FLOW) place
