@@ -448,16 +448,14 @@ The figures below hold without back-pressure from the east port (``seg_tready`` 
 **Block interval.** Within one record, the engine sustains one 16-byte block every 4 cycles,
 limited by the GHASH unit (with ``AES_CORES`` = 2 it would be 5.5 cycles, limited by the AES
 cores). This holds across back-to-back segments of the session, whatever their length, and a
-same-session segment boundary adds no bubble, with two exceptions. The engine takes at most one
-west beat a cycle, so a block whose bytes come in more than four west beats (a split last beat, a
-segment of one beat and the first beats of the next segment) takes one cycle more for each beat
-past the fourth. A run of two or more back-to-back segments of one beat each adds up to 2 cycles
-for each segment after the first, because the builder takes at most one portion every second
-cycle. A record adds three GHASH jobs (header, length block, and a separate last block when the
+same-session segment boundary adds no bubble, runs of back-to-back segments of one beat each
+included, with one exception. The engine takes at most one west beat a cycle, so a block whose
+bytes come in more than four west beats (a split last beat, a segment of one beat and the first
+beats of the next segment) takes one cycle more for each beat past the fourth. A record adds three GHASH jobs (header, length block, and a separate last block when the
 type byte stands alone) and one AES job (E(K, J0)). The block interval is measured over the
 plaintext of records that span several segments, from the acceptance of a record's first payload
 beat to the acceptance of its last, less one cycle for each beat past the fourth of a block,
-divided by its number of 16-byte blocks. Records with a run of one-beat segments are not counted.
+divided by its number of 16-byte blocks.
 
 **Cipher latency.** The latency of a ciphertext beat is counted from the cycle in which the west
 beat that completes an east beat is accepted to the cycle in which that east beat is first presented
@@ -527,9 +525,12 @@ section 4.3. A piece's first beat normally waits one cycle after the last beat o
 Where a segment ends inside a record's plaintext and the next segment of the same session goes on
 with that record in the live context, its first beat is taken in the cycle right after, so that
 the extra beat of a split costs no cycle of the block interval. The builder holds two portions
-(slots 0 and 1) and an entry register in front of them. Slot 1 loads from the entry register in
-the cycle in which slot 0 advances, and the entry portion's first beat is planned a cycle ahead,
-so that a one-beat piece in slot 1 hands on to the next portion without a gap. The lanes of a
+(slots 0 and 1) and, in front of them, an entry register, a second register behind it and a third
+that takes a portion arriving while both are held, so that the stream's ready is a flip-flop.
+Slot 1 loads from the entry register in the cycle in which slot 0 advances, each register moves up
+as the one ahead of it moves on, and the first beats of the entry and second portions are planned
+a cycle ahead, so that a run of one-beat pieces hands on from portion to portion without a gap.
+The lanes of a
 ``pay_tlast`` beat past its run of enables from lane 0 are zero plaintext.
 
 E(K, J0) of a record leaves the keystream stream into one of two registers, so that the next
