@@ -149,7 +149,7 @@ fi
 stage segments "eco/eco1_rtl.patch release12/builder_rtl.patch" "workload" \
     "workload|runs of 1 to 6 one-beat segments" || status=1
 if ! grep -q keep_run "$work/segments/src/rtl/record_builder.sv" \
-   || grep -q second_valid "$work/segments/src/rtl/record_builder.sv"; then
+   || grep -q third_valid "$work/segments/src/rtl/record_builder.sv"; then
     echo "faults_before_mend: the second stage's RTL is not the one with the first mends alone"
     status=1
 fi
