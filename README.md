@@ -9,14 +9,23 @@ the south edge. The design holds three AES cores, a 32-bit digit-serial GHASH un
 builder, the context controller with five 256x128 context banks and the key table with two
 256x128 key banks.
 
-![Routed layout of run R20](runs/images/routed_r20.png)
+![Routed layout of run R21](runs/images/routed_r21.png)
 
-Routed layout of run R20 (release 1.2): SRAMs (grey boxes) in the north row, and the flops of
+Routed layout of run R21 (release 1.2): SRAMs (grey boxes) in the north row, and the flops of
 each unit in its colour: AES cores red, GHASH unit blue, record builder green, context controller
 orange, APB registers purple. Gates, buffers and fillers, which flat synthesis and the flow name
 without a unit, are not drawn.
 
 ## Targets and results
+
+Run R21 (`make release12-final THREADS=12` from a clean checkout of `0b7e578`, views committed
+at `41439ab`, sign-off with `--record` in that checkout) laid out release 1.2 with every builder
+mend, the one for runs of one-beat segments included. It printed SIGNOFF FAIL with 26 checks
+passing: routing, DRC and LVS are clean and setup is met, but hold misses by 6.4 ps at FF on
+35 `pay_tdata` input endpoints and 6 clock pins reach 61.9 ps at TT (limit 60). Both misses and
+the starting utilization (53.5%) are listed in `signoff/pending`. The own checks scan shift,
+reset simulation, SLVT share and floorplan check ran on R21; the views check did not. The
+table below still gives run R20's figures, which lack that mend.
 
 Release 1.2 is the design that this repository now builds (section Release 1.2). Its figures
 below come from run R20, `make release12-final THREADS=12` from a clean checkout of commit
