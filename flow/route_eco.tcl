@@ -24,6 +24,15 @@ namespace eval tls_eco {
     # 105 um, met it.
     variable clock_reach  120
     variable clock_buffer BUFx12_ASAP7_75t_L
+    # A clock leaf whose sinks' slew at the slow corner passes this is split
+    # too, however short (ps). In run R21 a leaf of 60 um drove six flops at
+    # 61.9 ps at TT against the 60 ps limit, which was 63.9 ps at the slow
+    # corner; wire-bound leaves read about 3% more there than at TT.
+    variable clock_slew_limit 57
+    # Hold buffers for port budgets, and the delay counted for each at the
+    # fast corner (ps)
+    variable port_hold_buffer BUFx2_ASAP7_75t_L
+    variable port_buffer_delay 9
     variable route_changes 1
     # full: remove every signal wire and route the whole design again from its
     # global routes. changed: route the changed nets and the nets across changed
@@ -186,15 +195,16 @@ proc tls_eco::snapshot {} {
 # Clock leaf nets that reach too far: the sinks beyond two thirds of the reach
 # move to a new buffer halfway between the driver and their centre. The
 # resizer names it eco_clkbuf_<number> and its output net eco_clknet_<number>.
-proc tls_eco::split_far_clock_leaves {} {
+proc tls_eco::split_far_clock_leaves {slow_leaves} {
     variable block
     variable clock_reach
     variable clock_buffer
     set dbu   [$block getDbUnitsPerMicron]
-    set reach [expr {$clock_reach * $dbu}]
     set count 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} { continue }
+        set reach [expr {$clock_reach * $dbu}]
+        set slow  [dict exists $slow_leaves [$net getName]]
         set driver ""
         set sinks  {}
         foreach iterm [$net getITerms] {
@@ -206,17 +216,24 @@ proc tls_eco::split_far_clock_leaves {} {
         }
         if {$driver eq "" || [llength $sinks] < 2} { continue }
         lassign [$driver getAvgXY] ok dx dy
-        set far {}
         set farthest 0
         foreach iterm $sinks {
             lassign [$iterm getAvgXY] ok x y
-            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-            set farthest [expr {max($farthest, $distance)}]
-            if {$distance > 2.0 * $reach / 3.0} {
+            set farthest [expr {max($farthest, abs($x - $dx) + abs($y - $dy))}]
+        }
+
+        # A slow leaf counts its own farthest sink as the reach.
+        if {$slow} {
+            set reach $farthest
+        }
+        set far {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] ok x y
+            if {abs($x - $dx) + abs($y - $dy) > 2.0 * $reach / 3.0} {
                 lappend far $iterm
             }
         }
-        if {$farthest <= $reach || [llength $far] == 0 || [llength $far] == [llength $sinks]} {
+        if {[llength $far] == 0 || (!$slow && ($farthest <= $reach || [llength $far] == [llength $sinks]))} {
             continue
         }
         set cx 0.0
@@ -236,10 +253,115 @@ proc tls_eco::split_far_clock_leaves {} {
         insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] \
             -load_pins $pins -location [list $bx $by] \
             -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
-        note [format "clock leaf %s: farthest sink %.1f um from its driver; %d of %d sinks moved to a new %s at (%.1f, %.1f)" \
-                  [$net getName] [expr {$farthest / $dbu}] [llength $far] [llength $sinks] $clock_buffer $bx $by]
+        note [format "clock leaf %s: farthest sink %.1f um from its driver%s; %d of %d sinks moved to a new %s at (%.1f, %.1f)" \
+                  [$net getName] [expr {$farthest / $dbu}] \
+                  [expr {$slow ? [format ", sink slew %.1f ps at the slow corner" [dict get $slow_leaves [$net getName]]] : ""}] \
+                  [llength $far] [llength $sinks] $clock_buffer $bx $by]
     }
     note "clock leaves split: $count"
+}
+
+# Clock leaf nets with a register clock pin over the slew limit at the slow
+# corner: {net worst slew in ps}
+proc tls_eco::slow_clock_leaves {} {
+    variable clock_slew_limit
+    set leaves [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $clock_slew_limit} { continue }
+        set name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+        if {![dict exists $leaves $name] || [dict get $leaves $name] < $slew} {
+            dict set leaves $name $slew
+        }
+    }
+    note "clock leaves with a sink over [format %.0f $clock_slew_limit] ps at the slow corner: [dict size $leaves]"
+    return $leaves
+}
+
+# Sign-off times each corner alone, against the register nearest that
+# corner's mean clock arrival, while the flow's SDC holds the register nearest
+# the mean of both corners, chosen after the tree. In run R21 that register was
+# 11 ps late at the fast corner, so hold from input ports read 11 ps better
+# here than at sign-off. Each input endpoint below the hold margin plus its
+# reference's lateness at the fast corner gets hold buffers at its pin, sized
+# by slack. Returns {endpoint buffers}.
+proc tls_eco::port_hold_needs {corner} {
+    variable hold_margin
+    variable port_buffer_delay
+    if {[info commands mean_clock_arrival] eq ""} {
+        source /opt/signoff/sdc.tcl
+    }
+
+    # Input ports and their reference registers, as the loaded SDC holds them
+    set written [file join $::env(RESULTS_DIR) 5_3_route_eco_budgets.sdc]
+    write_sdc $written
+    set references [dict create]
+    set file [open $written]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
+                 $line -> clock reference port]} {
+            dict set references $port [list $clock $reference]
+        }
+    }
+    close $file
+    if {![dict size $references]} {
+        utl::error FLW 985 "No input delay with a reference register in $written."
+    }
+
+    # Lateness of each reference register against its clock's mean (ps)
+    set late [dict create]
+    set means [dict create]
+    dict for {port entry} $references {
+        lassign $entry clock reference
+        if {[dict exists $late $reference]} { continue }
+        if {![dict exists $means $clock]} {
+            dict set means $clock [lindex [::clock_arrival::measure $clock] 2]
+        }
+        set pin [get_pins $reference]
+        set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock $corner]
+        set mean [dict get $means $clock $corner]
+        dict set late $reference [expr {($arrival - $mean) * 1e12}]
+        note [format "port budget reference %s (%s): %+.1f ps against the mean at the %s corner" \
+                  $reference $clock [dict get $late $reference] $corner]
+    }
+
+    set needs [dict create]
+    set worst [tcl::mathfunc::max 0 {*}[dict values $late]]
+    foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes $corner -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max [expr {$hold_margin + $worst}]] {
+        set port [get_full_name [get_property $path startpoint]]
+        if {![dict exists $references $port]} { continue }
+        set lateness [dict get $late [lindex [dict get $references $port] 1]]
+        set slack [get_property $path slack]
+        set short [expr {$hold_margin + $lateness - $slack}]
+        if {$short <= 0} { continue }
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set count [expr {int(ceil($short / $port_buffer_delay))}]
+        dict set needs $endpoint $count
+        note [format "port hold %s from %s: %.1f ps here, %.1f ps at sign-off, %d buffers" \
+                  $endpoint $port $slack [expr {$slack - $lateness}] $count]
+    }
+    note "input endpoints below the hold margin at sign-off: [dict size $needs]"
+    return $needs
+}
+
+proc tls_eco::insert_port_hold_buffers {needs} {
+    variable port_hold_buffer
+    variable block
+    set dbu [$block getDbUnitsPerMicron]
+    set number 0
+    dict for {endpoint count} $needs {
+        set pin [get_pins $endpoint]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+            incr number
+            insert_buffer -buffer_cell $port_hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_holdbuf_$number -net_name eco_holdnet_$number
+        }
+    }
+    note "port hold buffers inserted: $number"
 }
 
 # ------------------------------------------------------------------------------
@@ -342,8 +464,11 @@ if {!$tls_eco::route_changes} {
 # insert_buffer once the wires are read again makes the resizer stop with
 # EST-0104 (inconsistent parasitics state).
 tls_eco::vt_upgrade slow
+set tls_eco::slow_leaves [tls_eco::slow_clock_leaves]
+set tls_eco::port_needs [tls_eco::port_hold_needs fast]
 estimate_parasitics -placement
-tls_eco::split_far_clock_leaves
+tls_eco::split_far_clock_leaves $tls_eco::slow_leaves
+tls_eco::insert_port_hold_buffers $tls_eco::port_needs
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_3_route_eco_before.spef
 }
