@@ -469,25 +469,23 @@ Its LEF view equals release 1.1's but for its generator line, so the outline, th
 positions and layers of section 3 and the supply pins of section 4 hold unchanged. Software must
 install every key handle again after a core reset (section 8), and the flow generator's
 ``pay_tkeep`` on a ``pay_tlast`` beat is read as its run of enables from lane 0 (specification,
-sections 4.3 and 6). Run R20 (a clean checkout of 1e47198) gives the figures below. R20 printed
-SIGNOFF FAIL on one corner-spacing marker on M3 and one clock pin at 73.9 ps at TT (limit
-60 ps), so these figures may still move with the ECO that mends them. The maximum insertion
-delay is that of the same flop (``keystream_j0``), 33 ps above the 99th percentile. The views are
+sections 4.3 and 6). Run R22 gives the figures below and printed SIGNOFF PASS. The views are
 committed in ``views/release12``, and the views check timed every port through them within
-0.16 ps of the flat design.
+0.2 ps of the flat design. Hold from the input ports keeps at least 6 ps at FF at sign-off, the
+margin for flat timing at the top. The tightest hold, +5.2 ps at FF, lies inside the block.
 
 .. table::
 
    ================================= ==========================================================
-   Figure                            R20
+   Figure                            R22
    ================================= ==========================================================
-   setup, SS                         +8.0 ps (GHASH digit loop)
-   hold, SS / TT / FF                +18.5 / +9.2 / +4.6 ps
-   ``clk`` insertion, SS             337.7 / 383.0 / 456.0 ps (min / mean / max), skew 118.3 ps
-   ``clk`` insertion, FF             204.7 / 234.3 / 289.1 ps, skew 84.3 ps
-   port register skew, ``clk``, SS   36.2 ps from the mean (at most 50 ps), sign-off
+   setup, SS                         +7.2 ps (GHASH digit loop)
+   hold, SS / TT / FF                +21.2 / +12.4 / +5.2 ps
+   ``clk`` insertion, SS             342.1 / 389.8 / 443.4 ps (min / mean / max), skew 101.2 ps
+   ``clk`` insertion, FF             209.3 / 241.5 / 282.0 ps, skew 72.7 ps
+   port register skew, ``clk``, SS   40.0 ps from the mean (at most 50 ps), sign-off
    power, workload                   76.6 mW, of which SRAMs 47.7 mW
-   static drop ``VDD`` / ``VSS``     1.68% (11.8 mV) / 1.85% (12.9 mV)
-   left for the chip's grid          1.15% (8.1 mV), set by ``VSS``
+   static drop ``VDD`` / ``VSS``     1.50% (10.5 mV) / 2.14% (15.0 mV)
+   left for the chip's grid          0.86% (6.0 mV), set by ``VSS``
    ================================= ==========================================================
 

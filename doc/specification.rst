@@ -761,6 +761,17 @@ Setup at the slow corner is repaired first by threshold-voltage swaps. Every LVT
 path of an endpoint with less than 5 ps of slack becomes its SLVT twin, pass after pass. A swap
 keeps the cell's outline and pins, so no wire changes.
 
+Two steps then prepare the repair. Sign-off times each corner alone, and its port budgets count
+from the register nearest that corner's mean clock arrival, while the flow's constraints, with
+both corners loaded, hold the register nearest the mean of both. At the fast corner that register
+can be later than the mean (12.6 ps in run R21), and every hold check from an input port then
+reads better here than at sign-off. The ECO reads each input's reference register from the
+loaded constraints and its lateness against the mean at the fast corner, and an input endpoint
+whose hold slack falls short of the 6 ps margin plus that lateness gets ``BUFx2`` buffers at its
+pin, one for each 9 ps. A clock leaf with a sink over 57 ps at the slow corner is split as a
+far leaf is (section 11.1), with its own farthest sink as the reach. Such leaves are short and
+wire-bound, and read about 3% less at TT, where the 60 ps limit applies.
+
 Slew and capacitance (10% margin), setup (5 ps) and hold (6 ps at both corners) are then repaired
 with new or resized cells. The hold margin covers the 4 to 6 ps by which hold inside a block
 reads worse in flat timing of the chip than in the block alone. Only the new and resized cells
@@ -804,11 +815,12 @@ in order to a copy of the sources under ``build/release12/src``: those in ``eco/
 key-installed flags (RTL, testbench, reference model and test cases), and those in ``release12/``
 the record builder's mends (RTL and testbench). The copy goes through the release's flow from
 synthesis to GDS in a work folder of its own (``build/flow_release12``), with every script and
-setting of release 1.1 but one. The die (0, 0) to (235.495, 158.338) um and the core from
+setting of release 1.1 but two. The die (0, 0) to (235.495, 158.338) um and the core from
 (2, 2) um to 2 um inside the die are given in place of the utilization, so that the outline, the
-pins and the supply pins stay where release 1.1 has them. Release 1.2 synthesizes to
-18,954 um² with the SRAMs, 1.9% more than release 1.1, so the starting utilization is 53.1%
-rather than 52% (run R20). The sign-off configuration is
+pins and the supply pins stay where release 1.1 has them. The tree stage splits leaves whose far
+sinks lie beyond 80 um rather than 100 um (``TLS_LEAF_REACH``). Release 1.2 synthesizes to
+19,088 um² with the SRAMs as the floorplan check counts them, 2.7% more than release 1.1, so the
+starting utilization is 53.5% rather than 52% (run R21). The sign-off configuration is
 ``signoff/tls_record_engine_release12.toml``, with the same limits (``make signoff``).
 
 The script ``eco/eco1_insert.py`` and the ``make eco1`` targets, which insert the key-installed

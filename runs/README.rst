@@ -47,8 +47,8 @@ R7 to R9 give the sign-off figures of the routed design with propagated clocks
 and extracted parasitics, its worst hold slack over all corners, the router markers that
 sign-off judges (R8's came from wires that its ECO's extraction had rewritten), and the cell area
 with hold and tree buffers. R15's and R16's DRC figure is the routing check's markers and the layout deck's judged markers
-together (R15: 303 and 68; R16: 48 and 15). R18's DRC figure is its detailed router's count when it was stopped. R20's DRC figure is the routing check's one marker, and its area is sign-off's cell area. ``signoff.csv`` is written by the sign-off command
-(``--record``) and holds R13's main figures, since R15 and R16 failed sign-off, and R20's under the name of release 1.2's configuration. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
+together (R15: 303 and 68; R16: 48 and 15). R18's DRC figure is its detailed router's count when it was stopped. R20's DRC figure is the routing check's one marker, and its area and R21's and R22's are sign-off's cell area. R21's and R22's WNS and hold are sign-off's worst setup and hold slack over all corners and both modes. ``signoff.csv`` is written by the sign-off command
+(``--record``) and holds R13's main figures, since R15 and R16 failed sign-off, and the last release 1.2 run's under the name of release 1.2's configuration. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
 of 35,561 um².
 
 .. table::
@@ -77,6 +77,8 @@ of 35,561 um².
    R18   detailed route   n/a        n/a       n/a    0                         855    n/a
    R19   GDS (sign-off)   -87.1 ps   -167 ps   -6 ps  0                         0      10,842
    R20   GDS (sign-off)   +8.0 ps    0         +5 ps  0                         1      11,054
+   R21   GDS (sign-off)   +10.9 ps   0         -6 ps  0                         0      11,281
+   R22   GDS (sign-off)   +7.2 ps    0         +5 ps  0                         0      11,290
    ===== ================ ========== ========= ====== ========================= ====== ===========
 
 P4 reproduced P3 bit for bit, with equal database checksums from the floorplan on. Global
@@ -198,6 +200,17 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
                                       SIGNOFF FAIL, 26 passed, one corner-spacing
                                       marker (routing) and one clock pin at 73.9 ps
                                       (clocks); utilization 53.1% listed
+   R21   release 1.2, clean checkout  ``make release12-final`` of 0b7e578 with the     ``release12_r22.rst``
+         to GDS                       mend for runs of one-beat segments and an 80 um
+                                      leaf reach: route clean; SIGNOFF FAIL, 26
+                                      passed, hold -6.4 ps at FF on 35 input
+                                      endpoints (slack) and 6 clock pins at 61.9 ps
+                                      (clocks)
+   R22   route ECO to GDS in R21's    ``make release12-final`` of cb9d186: hold        ``release12_r22.rst``
+         checkout                     buffers on input endpoints by the reference
+                                      register's lateness at FF, slow leaves split;
+                                      SIGNOFF PASS, 28 passed; own checks pass,
+                                      utilization 53.5% listed
    ===== ============================ ================================================ ===============================
 
 3. Run P8

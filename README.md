@@ -11,50 +11,42 @@ builder, the context controller with five 256x128 context banks and the key tabl
 
 ![Routed layout of run R21](runs/images/routed_r21.png)
 
-Routed layout of run R21 (release 1.2): SRAMs (grey boxes) in the north row, and the flops of
-each unit in its colour: AES cores red, GHASH unit blue, record builder green, context controller
-orange, APB registers purple. Gates, buffers and fillers, which flat synthesis and the flow name
-without a unit, are not drawn.
+Routed layout of run R21 (release 1.2), whose placement run R22 keeps: SRAMs (grey boxes) in
+the north row, and the flops of each unit in its colour: AES cores red, GHASH unit blue, record
+builder green, context controller orange, APB registers purple. Gates, buffers and fillers,
+which flat synthesis and the flow name without a unit, are not drawn, nor are R22's 142 ECO
+cells.
 
 ## Targets and results
 
-Run R21 (`make release12-final THREADS=12` from a clean checkout of `0b7e578`, views committed
-at `41439ab`, sign-off with `--record` in that checkout) laid out release 1.2 with every builder
-mend, the one for runs of one-beat segments included. It printed SIGNOFF FAIL with 26 checks
-passing: routing, DRC and LVS are clean and setup is met, but hold misses by 6.4 ps at FF on
-35 `pay_tdata` input endpoints and 6 clock pins reach 61.9 ps at TT (limit 60). Both misses and
-the starting utilization (53.5%) are listed in `signoff/pending`. The own checks scan shift,
-reset simulation, SLVT share and floorplan check ran on R21; the views check did not. The
-table below still gives run R20's figures, which lack that mend.
-
 Release 1.2 is the design that this repository now builds (section Release 1.2). Its figures
-below come from run R20, `make release12-final THREADS=12` from a clean checkout of commit
-`1e47198`, followed in the same checkout by its views, the whole sign-off run with `--record`
-and the project's own checks (`runs/release12_r20.rst`). The flow's inputs are the same at
-`731030d`, to which the checkout was pulled during the run. Timing is at SS (0.63 V, 100 C) and
-FF with 5% OCV, 10% on the SRAMs, 30 ps setup and 8 ps hold uncertainty, propagated clocks and
-extracted parasitics. R20 printed SIGNOFF FAIL, with 26 checks passing and two failing on one
-item each: one corner-spacing marker on M3 (routing) and one clock pin at 73.9 ps (clocks). The
-last column gives release 1.1's figures (run R13, commit `bc7bad1`, SIGNOFF PASS).
+below come from run R22 (`runs/release12_r22.rst`): `make release12-final THREADS=12` of
+commit `cb9d186` in the checkout of run R21, a clean checkout of `0b7e578` whose stages up to
+the detailed route R22 kept by their content stamps, followed by its views (committed at
+`7b30196`), the whole sign-off run with `--record` at `7b30196` and the project's own checks.
+Timing is at SS (0.63 V, 100 C), TT and FF with 5% OCV, 10% on the SRAMs, 30 ps setup and 8 ps
+hold uncertainty, propagated clocks and extracted parasitics. R22 printed SIGNOFF PASS with 28
+checks passing. The last column gives release 1.1's figures (run R13, commit `bc7bad1`,
+SIGNOFF PASS).
 
-| Target | Required | Release 1.2, R20 | Source | Release 1.1, R13 |
+| Target | Required | Release 1.2, R22 | Source | Release 1.1, R13 |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz, setup met at SS | worst setup slack +8.0 ps at SS in func (GHASH digit loop); met in both modes at every corner | sign-off | +7.4 ps |
-| Hold at SS and FF | no violation | +18.5 ps at SS, +9.2 ps at TT, +4.6 ps at FF (a scan input) | sign-off | +15.1 / +11.5 / +6.7 ps |
-| Slew, load, fanout | Liberty limits (320 ps slew) | met at every pin in both modes and all corners (worst 287.7 ps) | sign-off | met |
-| Clock pin slew | 60 ps at TT | **missed**: 73.9 ps at one of 11,246 clock pins (`keystream_j0`), every other pin within | sign-off | 50.6 ps |
-| Block interval within a record, no bubble at a same-session segment boundary | 4.0 cycles | 4.000 cycles in the workload; **missed** for runs of back-to-back one-beat segments, which add up to 2 cycles for each segment after the first; a block whose bytes come in more than four west beats takes a cycle for each beat past the fourth (specification section 7) | bench run `workload` | 4.000 |
+| Core clock | 1.0 GHz, setup met at SS | worst setup slack +7.2 ps at SS in func (GHASH digit loop); met in both modes at every corner | sign-off | +7.4 ps |
+| Hold at SS and FF | no violation | +21.2 ps at SS, +12.4 ps at TT, +5.2 ps at FF (keystream to builder) | sign-off | +15.1 / +11.5 / +6.7 ps |
+| Slew, load, fanout | Liberty limits (320 ps slew) | met at every pin in both modes and all corners (worst 293.1 ps) | sign-off | met |
+| Clock pin slew | 60 ps at TT | 52.4 ps, worst of 11,386 clock pins | sign-off | 50.6 ps |
+| Block interval within a record, no bubble at a same-session segment boundary | 4.0 cycles | 4.000 cycles in the workload run, whose records hold short same-session segments and runs of 1 to 6 one-beat segments; **missed** for longer runs of short same-session segments, which wait for the context controller's planner (one descriptor every 5 cycles): a record with 16 one-beat segments of 8 bytes after a segment of 5,000 bytes spans 4,127 cycles against 4,096 in a test at the ports outside the bench, which has no such test yet. A block whose bytes come in more than four west beats takes a cycle for each beat past the fourth (specification section 7) | bench run `workload` | 4.000 |
 | Cipher latency, fixed | at most 7 cycles | 5 (minimum 5) in every run without east back-pressure | bench | 5 |
 | Tag latency, fixed | at most 15 cycles | 15 (minimum 15) in every run without east back-pressure | bench | 15 |
-| Static IR drop | at most 3% per rail | VDD 1.68% (11.8 mV), VSS 1.85% (12.9 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off | 1.46% / 1.72% |
-| SLVT share | at most 28% of cells | 4.17% | `make slvt-share` | 3.94% |
-| Starting utilization | 52% | **missed**: 53.1% (18,954 um2 synthesized with SRAMs over release 1.1's core of 35,673 um2), 0.1 point outside the check's 52% +- 1 | `make check-final` | 52.1% |
+| Static IR drop | at most 3% per rail | VDD 1.50% (10.5 mV), VSS 2.14% (15.0 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off | 1.46% / 1.72% |
+| SLVT share | at most 28% of cells | 3.96% | `make slvt-share` | 3.94% |
+| Starting utilization | 52% | **missed**: 53.5% (19,088 um2 synthesized with SRAMs over release 1.1's core of 35,673 um2), 0.5 point outside the check's 52% +- 1 | `make check-final` | 52.1% |
 | Outline | 1.5:1, long side west-east; die at most 37,600 um2 | core 231.4 x 154.2 um (1.501), die 235.5 x 158.3 um (37,287.8 um2), release 1.1's; LEF view equal to release 1.1's but for its first line | `make check-final` and sign-off | the same |
-| Size | about 50,000 cells, 7 SRAMs | 63,616 logic cells synthesized (68,002 with buffers and ties), 76,299 placed with tree, hold and ECO buffers, 7 SRAMs | sign-off | 61,127 / 65,195 / 73,199 |
-| Routing, DRC, LVS, antennas | clean | **routing missed**: 1 corner-spacing marker on M3 that the router did not report; DRC 0 outside stock-block classes, LVS trace clean; antenna not applicable (no rules in the kit) | sign-off | clean |
+| Size | about 50,000 cells, 7 SRAMs | 64,710 logic cells synthesized (69,132 with buffers and ties), 78,249 placed with tree, hold and ECO buffers, 7 SRAMs | sign-off | 61,127 / 65,195 / 73,199 |
+| Routing, DRC, LVS, antennas | clean | router and routing check 0, DRC 0 outside stock-block classes, LVS trace clean; antenna not applicable (no rules in the kit) | sign-off | clean |
 | Power (workload) | reported | 76.6 mW (SRAMs 47.7 mW) | sign-off | 74.9 mW |
-| Clock insertion and skew | reported | clk at SS 338 / 383 / 456 ps (min / mean / max), skew 118 ps, the maximum at the far flop `keystream_j0` (99th percentile 423 ps); at FF 205 / 234 / 289 ps, skew 84 ps; the same in both modes | `make clock-report` | clk at SS 348 / 388 / 422 ps, skew 75 ps |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, routing and clocks fail; lock, frozen, antenna, levels, faults and record not applicable | sign-off | SIGNOFF PASS |
+| Clock insertion and skew | reported | clk at SS 342 / 390 / 443 ps (min / mean / max), skew 101 ps (99th percentile 436 ps); at FF 209 / 242 / 282 ps, skew 73 ps; the same in both modes | `make clock-report` | clk at SS 348 / 388 / 422 ps, skew 75 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; lock, frozen, antenna, levels, faults and record not applicable | sign-off | SIGNOFF PASS |
 
 `AES_CORES` is 3. Synthesis gave 59,101 cells with two cores, 65,641 with three and 72,567 with
 four. Two cores miss the block rate and cannot hold the fixed tag latency on runs of one-beat
@@ -83,15 +75,16 @@ Release 1.2 is release 1.1 with two changes, laid out anew with release 1.1's di
 
 - `eco/`: 256 key-installed flags, and a `SESSION_SETUP` on a handle not installed since the last
   core reset ends with `ERROR` (interface change below, `eco/README.rst`);
-- `release12/`: four mends of the record builder (`release12/README.rst`). A beat taken after a
-  short piece and kept for the next piece no longer holds a command's drain, which hung the
-  command when that piece's descriptor had not been accepted. The byte count of a `pay_tlast`
-  beat is its run of enables from lane 0, lanes past it are zero plaintext, and a beat that
-  counts more bytes than the piece needs counts in `ERR_LENGTH`. A short same-session segment
-  no longer adds up to 5 cycles to its record (slot 1 loads as slot 0 advances, and the entry
-  portion's first beat is planned a cycle ahead). A second E(K, J0) register takes
+- `release12/`: five mends of the record builder in two patches (`release12/README.rst`). A
+  beat taken after a short piece and kept for the next piece no longer holds a command's drain,
+  which hung the command when that piece's descriptor had not been accepted. The byte count of
+  a `pay_tlast` beat is its run of enables from lane 0, lanes past it are zero plaintext, and a
+  beat that counts more bytes than the piece needs counts in `ERR_LENGTH`. A short same-session
+  segment no longer adds up to 5 cycles to its record (slot 1 loads as slot 0 advances, and the
+  entry portion's first beat is planned a cycle ahead). A second E(K, J0) register takes
   back-to-back one-beat records from gaps of up to 19 cycles to the 10 or 11 of specification
-  section 7.
+  section 7. A second and third entry register let runs of one-beat segments hand on from
+  portion to portion without a gap (`release12/builder_segments_rtl.patch`).
 
 The copy goes through the release's flow in `build/flow_release12` and has its own sign-off
 configuration, `signoff/tls_record_engine_release12.toml`, with the same limits (`make signoff`).
@@ -103,12 +96,9 @@ RTL. ECO 1's insertion into release 1.1's database (`eco/eco1_insert.py`, `make 
 release 1.2 and runs neither in `make signoff` nor in continuous integration; it was last run at
 commit `d602c0b`.
 
-Release 1.2 is not declared. Run R20 printed SIGNOFF FAIL on one routing marker and one clock
-pin, and the starting utilization is 53.1% (targets table above). With both misses listed in
-`signoff/pending`, the same sign-off run on R20's build at commit `b54e9ef` printed SIGNOFF
-OPEN, 27 passed (record among them), open routing and clocks. No release run has been made.
-A further mend for runs of one-beat segments is kept as `release12/builder_segments_rtl.patch`,
-which nothing applies (`release12/README.rst`, section 4).
+Release 1.2 is signed off by run R22 (targets table above), with the starting utilization of
+53.5% listed in `signoff/pending`. It is not declared: no release run has been made, and the
+block interval misses on long runs of short same-session segments.
 
 ## Interface change of release 1.2
 
@@ -154,7 +144,7 @@ applicable.
 Release 1.1 is signed off: run R13, `make signoff` from a clean checkout of commit `bc7bad1`,
 reached the GDS and printed SIGNOFF PASS, and the project's own checks passed on it. Run R17
 rebuilt it with R13's figures, SIGNOFF PASS and passing own checks (`runs/eco1_r18.rst`). It was
-not rebuilt this time. Release 1.2 is not signed off (section Release 1.2).
+not rebuilt this time. Release 1.2 is signed off by run R22 (section Release 1.2).
 
 Closed: specification (`doc/specification.rst`), interface behaviour (`doc/interface.rst`),
 review table (`doc/design_review.rst`), integration notes for the chip team
@@ -180,16 +170,23 @@ chains), the four-state reset simulation, the SLVT share, the floorplan check an
 report pass on R13; the first four were each seen to fail on a bad input. Coverage and mutants
 run in CI.
 
-On release 1.2's run R20 the sign-off command passes design, bench, coverage (99.46% of lines,
-99.28% of branches), mutants (28 of 30 and 17 of 20 caught), gatesim, size, equiv, rtl,
-structure, crossings, placement, macros, grid, power, ir, drc, lvs, corners, parasitics, slack,
-electrical, sdc, constrained, exceptions, goals and rebuilt (26 checks), and fails routing and
-clocks on one item each (`runs/release12_r20.rst`). The project's own checks on R20 pass: the
-scan shift through all nine chains, the four-state reset simulation, the SLVT share (4.17%), the
-clock report and the views check (every port within 0.16 ps of the flat design in both modes);
-the floorplan check passes every item but the starting utilization, which is open (53.1%). The
-placement check reports an item as open only where `signoff/pending` lists it under the design's
-key, and fails on a listed item that passes; it was seen to fail on such a stale row.
+On release 1.2's run R22 the sign-off command passes design, bench, coverage (99.47% of lines,
+99.29% of branches), mutants (28 of 30 and 17 of 20 caught), gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals and rebuilt (28
+checks, `runs/release12_r22.rst`). Its equivalence check notes that 382 of 35,141 compare
+points, all in the GHASH unit's `result_value`, rest on 20,000 random cycles rather than a
+proof. The project's own checks on R22 pass: the scan shift through all nine chains, the
+four-state reset simulation, the SLVT share (3.96%), the clock report and the views check
+(every port within 0.2 ps of the flat design in both modes); the floorplan check passes every
+item but the starting utilization, which is open (53.5%). The placement check reports an item
+as open only where `signoff/pending` lists it under the design's key, and fails on a listed
+item that passes; it was seen to fail on such a stale row. R22 is R21's layout with the route
+ECO run again: R21 had missed hold by 6.4 ps at FF on 35 input endpoints, because the flow's
+port budgets counted from a register 12.6 ps later than sign-off's at FF, and 6 clock pins at
+61.9 ps on short wire-bound leaves. The route ECO now adds hold buffers on input endpoints by
+that offset and splits leaves whose sinks pass 57 ps at the slow corner (specification,
+section 11.2).
 
 The hand-off views (`make views`: GDS, LEF, Liberty of both modes at SS and FF, netlists with
 and without supplies, SPEF per corner and SDC per mode) in `views/` were built by `make views`
@@ -198,21 +195,22 @@ the views that `make views` builds (`[[rebuilt]]`). R13's own commit left that c
 because the committed views were then still R12's. `make views-check` timed every port through
 the Liberty views within 0.44 ps of the flat design, 1,232 slacks in the functional mode and
 1,268 in the shift mode at SS and FF (TLS Record Engine Integration Notes, section 11).
+Release 1.2's views in `views/release12` were built by `make release12-views` from R22's final
+database and committed at `7b30196`, and its sign-off run compared them as well.
 
 A tree-stage trial cloned the clock gates by region and moved them towards the root
 (`runs/clock_gates_trial.rst`). Neither shortened the insertion delay or removed the delay
 buffers of the register tree, so neither is used.
 
-Open: no target and no check of release 1.1. Open for release 1.2, each listed in
-`signoff/pending` with its figure: the corner-spacing marker on M3 and the clock pin at 73.9 ps
-of run R20, which need an ECO on its routed database (a reroute of the two nets and a leaf
-buffer beside the far flop, whose leaf net reaches 96.7 um where the route ECO splits only
-beyond 120 um), then sign-off again; the starting utilization of 53.1% over release 1.1's core,
-which a core sized for 52% could only meet with a die over the specification's 37,600 um2
-(about 38,000 um2), while a die at that limit would give 52.6%; the loss of runs of one-beat
-segments (a mend written, not laid out); and the release run. ECO 1 on release 1.1's database
-(runs R18 and R19) stays unfinished and unused. Open in the flow: a route ECO that routes only
-what changed and is clean at sign-off. The known weaknesses follow.
+Open: no target and no check of release 1.1. Open for release 1.2: the block interval on runs
+of short same-session segments longer than the builder's lead, which wait for the context
+controller's planner (one descriptor every 5 cycles; targets table), with no bench test yet;
+the starting utilization of 53.5% over release 1.1's core, listed in `signoff/pending`, which a
+core sized for 52% could only meet with a die over the specification's 37,600 um2 (about
+38,300 um2); a clean-checkout run of the release's flow at the signed-off commit (R22 kept
+R21's stages up to the detailed route by their content stamps); and the release run. ECO 1 on
+release 1.1's database (runs R18 and R19) stays unfinished and unused. Open in the flow: a route
+ECO that routes only what changed and is clean at sign-off. The known weaknesses follow.
 
 Known weaknesses: the route ECO routes every net again from the kept global routes, which costs
 a detailed route (2,737 s and 32.5 GB at 12 threads in R13) and moves the slack of unchanged
@@ -231,12 +229,13 @@ mutants of release 1.1 survive, none of which a check at the ports can catch (5,
 30 in the record builder change nothing in any reachable state, 98 and 107 in the command
 crossing's core side only change timing that the specification leaves free; `tb/README.rst`
 section 6); mutant 5 is proved silent, 29 and 30 are argued from the grant logic and probes.
-Release 1.2's draw leaves 5, 32, 98, 108 and 114: 32 (the GHASH job queue's carry) changes no
-output, argued from the grant rule and a probe, and 114 only lets a record's last beat be taken
-earlier, which no rule at the ports forbids (`release12/README.rst`). In
+Release 1.2's draw leaves 5, 32, 99, 104 and 109: 32 (the GHASH job queue's carry) changes no
+output, argued from the grant rule and a probe, and 104 (the builder's slot 0 ready term held
+at 0 while the slot does not advance) gave the design's twelve logs line for line and the same
+gaps in a descriptor-delay probe, so no test at the ports has been found for it
+(`release12/README.rst`). In
 release 1.1 a session set up on a key handle that was never installed is accepted, and release
-1.2 refuses it. In release 1.2 the mend for runs of one-beat segments is
-written but not laid out, and the bench covers pairs of one-beat segments only. `packet_count` is not
+1.2 refuses it. `packet_count` is not
 checked against the layout for a valid session. The flow generator must split a piece's last
 beat where it would complete two plaintext east beats, and a type byte alone on lane 0 after a
 segment's last beat is timed from the beat before it (specification section 7). OpenSTA passes no
