@@ -211,6 +211,8 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
                                       register's lateness at FF, slow leaves split;
                                       SIGNOFF PASS, 28 passed; own checks pass,
                                       utilization 53.5% listed
+   REL3  release run on R22's         ``signoff run --release`` on 3434c95 (R22's      ``release12_r22.rst``
+         build                        views committed): SIGNOFF PASS, 30 passed
    ===== ============================ ================================================ ===============================
 
 3. Run P8

@@ -171,10 +171,21 @@ The project's own checks ran on R22's final database (``make release12-checks``,
    views check           pass in both modes, every port within 0.2 ps (limit 5 ps)
    ===================== ==========================================================================
 
-7. Open
+7. Release run
+==============
+
+The release run on commit ``3434c95`` (``signoff run signoff/tls_record_engine_release12.toml
+--release -j 10``), from a checkout beside the specification's lock whose build folder was R22's,
+18:57 to 19:19 UTC, printed the line below. Its ``lock`` check compared the project with the
+lock, and its ``record`` check compared the figures with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS tls_record_engine_release12: 30 passed; not applicable: frozen, antenna, levels, faults
+
+8. Open
 =======
 
 The starting utilization stays open, because release 1.2 keeps release 1.1's core: a core at
-52% would need a die of about 38,300 um², over the specification's 37,600 um². No release run
-has been made. R22 was not a clean checkout: its stages up to the detailed route are R21's,
+52% would need a die of about 38,300 um², over the specification's 37,600 um². R22 was not a clean checkout: its stages up to the detailed route are R21's,
 kept by their content stamps, and a clean run of the same commit would repeat them.

@@ -97,8 +97,11 @@ release 1.2 and runs neither in `make signoff` nor in continuous integration; it
 commit `d602c0b`.
 
 Release 1.2 is signed off by run R22 (targets table above), with the starting utilization of
-53.5% listed in `signoff/pending`. It is not declared: no release run has been made, and the
-block interval misses on long runs of short same-session segments.
+53.5% listed in `signoff/pending`. The release run (`signoff run
+signoff/tls_record_engine_release12.toml --release`) on commit `3434c95`, in a checkout beside
+the specification's lock with R22's build, printed SIGNOFF PASS with 30 checks passing (lock and
+record among them). Release 1.2 is not declared, because the block interval misses on long runs
+of short same-session segments.
 
 ## Interface change of release 1.2
 
@@ -207,8 +210,8 @@ of short same-session segments longer than the builder's lead, which wait for th
 controller's planner (one descriptor every 5 cycles; targets table), with no bench test yet;
 the starting utilization of 53.5% over release 1.1's core, listed in `signoff/pending`, which a
 core sized for 52% could only meet with a die over the specification's 37,600 um2 (about
-38,300 um2); a clean-checkout run of the release's flow at the signed-off commit (R22 kept
-R21's stages up to the detailed route by their content stamps); and the release run. ECO 1 on
+38,300 um2); and a clean-checkout run of the release's flow at the signed-off commit (R22 kept
+R21's stages up to the detailed route by their content stamps). ECO 1 on
 release 1.1's database (runs R18 and R19) stays unfinished and unused. Open in the flow: a route
 ECO that routes only what changed and is clean at sign-off. The known weaknesses follow.
 
