@@ -5,14 +5,16 @@
 
 # Usage: tests/release12/faults_before_mend.sh PATCHED_SOURCE WORK_DIR
 #
-# The bench of the patched copy (PATCHED_SOURCE/tb) is built twice against RTL
-# without the builder's mends. First against rtl/ with ECO 1's RTL patch only:
-# the errors, workload and edges runs must each fail, and together on all four
-# faults that release12/builder_rtl.patch removes. Then against that RTL with
+# The bench of the patched copy (PATCHED_SOURCE/tb) is built three times against
+# RTL without a mend. First against rtl/ with ECO 1's RTL patch only: the errors,
+# workload and edges runs must each fail, and together on all four faults that
+# release12/builder_rtl.patch removes. Then against that RTL with
 # builder_rtl.patch but not builder_segments_rtl.patch: the workload run must
-# fail on its record with runs of one-beat segments. Exit status 0 means that
-# every fault was caught, 1 that one was missed or a run could not be built or
-# run.
+# fail on its record with runs of one-beat segments. Last against the RTL with
+# every builder patch but not planner_rtl.patch: the workload run must fail on
+# its two records of same-session runs and the block interval, and on nothing
+# else. Exit status 0 means that every fault was caught, 1 that one was missed
+# or a run could not be built or run.
 
 set -u
 
@@ -85,7 +87,7 @@ stage() {
         --prefix Vbench --top-module "$top" -o bench --x-initial unique --x-assign unique \
         --output-groups 4 --output-split-cfuncs 1000 -I"$src/tb" -I"$src/rtl" \
         "$work/fakeram_256x128.v" "$work/icg_model.sv" "${sources[@]}" > "$dir/build.log" 2>&1 \
-        && make -s -C "$dir/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$dir/build.log" 2>&1
+        && make -s -C "$dir/obj" -f Vbench.mk -j "${THREADS:-4}" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$dir/build.log" 2>&1
     if [ $? -ne 0 ] || [ ! -x "$dir/obj/bench" ]; then
         echo "faults_before_mend: build failed, see $dir/build.log"
         return 1
@@ -153,6 +155,32 @@ if ! grep -q keep_run "$work/segments/src/rtl/record_builder.sv" \
     echo "faults_before_mend: the second stage's RTL is not the one with the first mends alone"
     status=1
 fi
+
+# RTL with every builder mend but without the planner's
+planner_checks=(
+    "workload|runs of seven one-beat segments between them: first to last payload beat"
+    "workload|runs of forty segments of 15 or 16 bytes between them: first to last payload beat"
+    "workload|block interval"
+)
+stage planner "eco/eco1_rtl.patch release12/builder_rtl.patch release12/builder_segments_rtl.patch" "workload" \
+    "${planner_checks[@]}" || status=1
+if ! grep -q third_valid "$work/planner/src/rtl/record_builder.sv" \
+   || grep -q plan_ahead "$work/planner/src/rtl/context_controller.sv"; then
+    echo "faults_before_mend: the third stage's RTL is not the one with the builder's mends alone"
+    status=1
+fi
+
+# Those checks and no other
+while read -r line; do
+    expected=0
+    for check in "${planner_checks[@]}"; do
+        case "$line" in *"${check#*|}"*) expected=1 ;; esac
+    done
+    if [ $expected -eq 0 ]; then
+        echo "faults_before_mend: the workload run failed on another check (planner): ${line:0:160}"
+        status=1
+    fi
+done < <(grep '^ERROR' "$work/planner/workload.log" 2>/dev/null)
 
 [ $status -eq 0 ] && echo "PASS faults_before_mend: every fault caught on the RTL without its mend"
 exit $status
