@@ -11,13 +11,14 @@ TLS Record Engine ``tls_record_engine``
 
 The TLS record engine encrypts TLS 1.3 application records with AES-128-GCM for 256 interleaved
 sessions and places the records into TCP segments. It is one flat hard macro on the ASAP7 PDK,
-clocked at 1.0 GHz. Plaintext and segment descriptors enter on the west edge, segments leave on
-the east edge, and configuration uses APB on the south edge. Release 1.1 of the engine is commit
-25e0969, signed off by run R13 (a clean checkout of bc7bad1, whose design and flow it holds) and
-by the release run on 25e0969, which printed SIGNOFF PASS. Release 1.2 adds the key-installed
-flags (sections 2.2, 5.2 and 9) and the record builder's mends (sections 4.3, 6, 7 and 8.1), and
-is laid out anew with release 1.1's outline (section 11.3). Release 1.1 behaves as before, with
-installed keys usable across a core reset and a session setup accepted on any key handle.
+clocked at 1.0 GHz. Plaintext and segment descriptors enter on the west edge, segments leave on the
+east edge, and configuration uses APB on the south edge. Release 1.1 of the engine is commit
+25e0969, signed off by run R13 (a clean checkout of bc7bad1, whose design and flow it holds) and by
+the release run on 25e0969, which printed SIGNOFF PASS. Release 1.2 adds the key-installed flags
+(sections 2.2, 5.2 and 9), the record builder's mends (sections 4.3, 6, 7 and 8.1) and the
+planner's look-ahead over same-session descriptors (sections 7 and 8.4), and is laid out anew with
+release 1.1's outline (section 11.3). Release 1.1 behaves as before, with installed keys usable
+across a core reset and a session setup accepted on any key handle.
 
 A descriptor describes one TCP segment of one session. The engine walks the segment's wire bytes
 in order: bytes of a record that an earlier segment began, then whole records, then the start of
@@ -448,14 +449,20 @@ The figures below hold without back-pressure from the east port (``seg_tready`` 
 **Block interval.** Within one record, the engine sustains one 16-byte block every 4 cycles,
 limited by the GHASH unit (with ``AES_CORES`` = 2 it would be 5.5 cycles, limited by the AES
 cores). This holds across back-to-back segments of the session, whatever their length, and a
-same-session segment boundary adds no bubble, runs of back-to-back segments of one beat each
-included, with one exception. The engine takes at most one west beat a cycle, so a block whose
-bytes come in more than four west beats (a split last beat, a segment of one beat and the first
-beats of the next segment) takes one cycle more for each beat past the fourth. A record adds three GHASH jobs (header, length block, and a separate last block when the
-type byte stands alone) and one AES job (E(K, J0)). The block interval is measured over the
-plaintext of records that span several segments, from the acceptance of a record's first payload
-beat to the acceptance of its last, less one cycle for each beat past the fourth of a block,
-divided by its number of 16-byte blocks.
+same-session segment boundary adds no bubble, with two exceptions. The engine takes at most one
+west beat a cycle, so a block whose bytes come in more than four west beats (a split last beat, a
+segment of one beat and the first beats of the next segment) takes one cycle more for each beat
+past the fourth. A run of short segments can also wait for its keystream. A keystream block reaches
+the builder 26 cycles after the planner lays out the portion that processes its first byte, and at
+most ten portions are laid out ahead of the builder's beats (section 8.4). Runs of up to seven
+back-to-back one-beat segments keep the block interval, and so do runs of forty segments of 15 or
+16 bytes. Longer runs can wait for keystream once the portions laid out ahead of the builder are
+used up, as runs of 8 to 16 one-beat segments of 1 to 8 bytes and runs of forty segments of 8 to 13
+bytes do. Release 1.2 lists this as open. A record adds three GHASH jobs (header, length block, and
+a separate last block when the type byte stands alone) and one AES job (E(K, J0)). The block
+interval is measured over the plaintext of records that span several segments, from the acceptance
+of a record's first payload beat to the acceptance of its last, less one cycle for each beat past
+the fourth of a block, divided by its number of 16-byte blocks.
 
 **Cipher latency.** The latency of a ciphertext beat is counted from the cycle in which the west
 beat that completes an east beat is accepted to the cycle in which that east beat is first presented
@@ -529,9 +536,9 @@ the extra beat of a split costs no cycle of the block interval. The builder hold
 that takes a portion arriving while both are held, so that the stream's ready is a flip-flop.
 Slot 1 loads from the entry register in the cycle in which slot 0 advances, each register moves up
 as the one ahead of it moves on, and the first beats of the entry and second portions are planned
-a cycle ahead, so that a run of one-beat pieces hands on from portion to portion without a gap.
-The lanes of a
-``pay_tlast`` beat past its run of enables from lane 0 are zero plaintext.
+a cycle ahead, so that a run of one-beat pieces hands on from portion to portion without a gap
+wherever their portion entries and keystream are there (section 7). The lanes of a ``pay_tlast``
+beat past its run of enables from lane 0 are zero plaintext.
 
 E(K, J0) of a record leaves the keystream stream into one of two registers, so that the next
 record's E(K, J0) can be taken while the current record's tag mask is still being formed. Without
@@ -583,13 +590,26 @@ and three cores one per 3.67 cycles.
 The planner takes descriptors from a FIFO of 8 in order. For each descriptor it checks the format,
 reads the session's valid bit, state (bank 4), IV (bank 3) and key (bank 5), lays out the segment
 by section 4.3, and writes the new state back to bank 4 before it reads the state of the next
-descriptor, so its own reads never need forwarding. For each portion it sends the builder one
-portion entry and issues the AES jobs that the portion needs, in this order: E(K, J0) if the
-record starts in the portion, then one keystream job for every ciphertext block whose first byte
-the portion processes. A portion processes the ciphertext bytes of its own plaintext, and also the
-type byte when it carries the record's last plaintext byte. The planner runs ahead of the builder
-as far as the keystream buffer has room (8 blocks), and issues a job only when its result has a
-reserved place there.
+descriptor, so its own reads never need forwarding. Such a descriptor takes three cycles (format
+check, state read, setup) before its first portion and one after its last (write-back).
+
+A well-formed descriptor of the same valid session that stands at the head of the FIFO while the
+current one is laid out is taken at once. It is laid out from the state that the planner holds, in
+the cycle after the current descriptor's last portion, with the IV and key already read and no bank
+access, so a run of same-session descriptors is laid out at one portion a cycle. The state is
+written back once no such descriptor waits: before a descriptor of another session or a malformed
+one, and when the FIFO runs empty. A command's drain and ``SESSION_READ`` therefore always find the
+state in bank 4.
+
+For each portion the planner sends the builder one portion entry and issues the AES jobs that the
+portion needs, in this order: E(K, J0) if the record starts in the portion, then one keystream job
+for every ciphertext block whose first byte the portion processes. A portion processes the
+ciphertext bytes of its own plaintext, and also the type byte when it carries the record's last
+plaintext byte. The job unit takes a portion in every cycle in which its step or issue register is
+empty, so portions without jobs pass at one a cycle. The planner runs ahead of the builder as far
+as the keystream buffer has room (8 blocks), and issues a job only when its result has a reserved
+place there. It also holds at most ten portions ahead of the builder's beats: its portion register,
+the portion FIFO of 4, and the builder's three entry registers and two slots (section 8.1).
 
 For an invalid session the planner lays out nothing. It sends one drop portion for each packet of
 ``packet_count``, and the builder consumes each such packet up to its ``pay_tlast``. The length of
@@ -798,18 +818,18 @@ which the scratch session's router had not reported (it ended with no violation)
 11.3 Release 1.2
 ----------------
 
-Release 1.1's RTL, testbench and scripts stay as they are, so that ``make signoff-release11``
-still rebuilds and signs off its database. Release 1.2's changes are patches, which ``make`` applies
-in order to a copy of the sources under ``build/release12/src``: those in ``eco/`` add the
+Release 1.1's RTL, testbench and scripts stay as they are, so that ``make signoff-release11`` still
+rebuilds and signs off its database. Release 1.2's changes are patches, which ``make`` applies in
+order to a copy of the sources under ``build/release12/src``: those in ``eco/`` add the
 key-installed flags (RTL, testbench, reference model and test cases), and those in ``release12/``
-the record builder's mends (RTL and testbench). The copy goes through the release's flow from
-synthesis to GDS in a work folder of its own (``build/flow_release12``), with every script and
-setting of release 1.1 but one. The die (0, 0) to (235.495, 158.338) um and the core from
-(2, 2) um to 2 um inside the die are given in place of the utilization, so that the outline, the
-pins and the supply pins stay where release 1.1 has them. Release 1.2 synthesizes to
-18,954 um² with the SRAMs, 1.9% more than release 1.1, so the starting utilization is 53.1%
-rather than 52% (run R20). The sign-off configuration is
-``signoff/tls_record_engine_release12.toml``, with the same limits (``make signoff``).
+the record builder's mends and the planner's look-ahead (RTL and testbench). The copy goes through
+the release's flow from synthesis to GDS in a work folder of its own (``build/flow_release12``),
+with every script and setting of release 1.1 but one. The die (0, 0) to (235.495, 158.338) um and
+the core from (2, 2) um to 2 um inside the die are given in place of the utilization, so that the
+outline, the pins and the supply pins stay where release 1.1 has them. Release 1.2 synthesizes to
+18,954 um² with the SRAMs, 1.9% more than release 1.1, so the starting utilization is 53.1% rather
+than 52% (run R20). The sign-off configuration is ``signoff/tls_record_engine_release12.toml``,
+with the same limits (``make signoff``).
 
 The script ``eco/eco1_insert.py`` and the ``make eco1`` targets, which insert the key-installed
 flags into release 1.1's final database as a functional ECO, are not used by release 1.2
