@@ -7,7 +7,8 @@ REL12_SRC      := $(REL12)/src
 REL12_PATCHES  := eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco1_model.patch eco/eco1_cases.patch \
                   release12/builder_rtl.patch release12/builder_tb.patch \
                   release12/builder_segments_rtl.patch release12/builder_segments_tb.patch \
-                  release12/planner_rtl.patch release12/planner_tb.patch
+                  release12/planner_rtl.patch release12/planner_tb.patch \
+                  release12/keystream_rtl.patch release12/keystream_tb.patch
 REL12_RTL      := $(patsubst rtl/%,$(CURDIR)/$(REL12_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 REL12_WORK     := $(CURDIR)/build/flow_release12
 REL12_RESULTS  := $(REL12_WORK)/results/asap7/tls_record_engine/base
@@ -82,7 +83,7 @@ release12-model-test: release12-source
 release12-bench: release12-source
 	signoff run $(REL12_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/release12_bench
 
-# The bench's tests of the builder's mends must fail on the unmended RTL
+# The bench's tests of the mends must fail on the RTL without them
 release12-faults: release12-source
 	tests/release12/faults_before_mend.sh $(REL12_SRC) $(REL12)/faults_before_mend
 

@@ -1,20 +1,22 @@
 #!/bin/bash
 # ------------------------------------------------------------------------------
-# faults_before_mend.sh    release 1.2 bench against the unmended builder
+# faults_before_mend.sh    release 1.2 bench against RTL without its mends
 # ------------------------------------------------------------------------------
 
 # Usage: tests/release12/faults_before_mend.sh PATCHED_SOURCE WORK_DIR
 #
-# The bench of the patched copy (PATCHED_SOURCE/tb) is built three times against
+# The bench of the patched copy (PATCHED_SOURCE/tb) is built four times against
 # RTL without a mend. First against rtl/ with ECO 1's RTL patch only: the errors,
 # workload and edges runs must each fail, and together on all four faults that
 # release12/builder_rtl.patch removes. Then against that RTL with
 # builder_rtl.patch but not builder_segments_rtl.patch: the workload run must
-# fail on its record with runs of one-beat segments. Last against the RTL with
+# fail on its record with runs of one-beat segments. Then against the RTL with
 # every builder patch but not planner_rtl.patch: the workload run must fail on
-# its two records of same-session runs and the block interval, and on nothing
-# else. Exit status 0 means that every fault was caught, 1 that one was missed
-# or a run could not be built or run.
+# its records of same-session runs and the block interval, and on nothing else.
+# Last against the RTL with planner_rtl.patch but not keystream_rtl.patch: the
+# workload run must fail on its records of long runs of short segments and the
+# block interval, and on nothing else. Exit status 0 means that every fault was
+# caught, 1 that one was missed or a run could not be built or run.
 
 set -u
 
@@ -156,11 +158,40 @@ if ! grep -q keep_run "$work/segments/src/rtl/record_builder.sv" \
     status=1
 fi
 
+# Records of the keystream mend, which also fail without the planner's
+keystream_checks=(
+    "workload|segments of 5,000 bytes, sixteen of 8 bytes and the rest: first to last payload beat"
+    "workload|runs of 12 to 16 one-beat segments"
+)
+for length in 1 2 4 8 9 11 13; do
+    keystream_checks+=("workload|runs of forty segments of $length bytes between them: first to last payload beat")
+done
+keystream_checks+=(
+    "workload|segments of 1 to 9 bytes: first to last payload beat"
+    "workload|block interval"
+)
+
+# The workload run of a stage fails on the given checks and no other
+only_checks() {
+    local name=$1 line check expected
+    shift
+    while read -r line; do
+        expected=0
+        for check in "$@"; do
+            case "$line" in *"${check#*|}"*) expected=1 ;; esac
+        done
+        if [ $expected -eq 0 ]; then
+            echo "faults_before_mend: the workload run failed on another check ($name): ${line:0:160}"
+            status=1
+        fi
+    done < <(grep '^ERROR' "$work/$name/workload.log" 2>/dev/null)
+}
+
 # RTL with every builder mend but without the planner's
 planner_checks=(
     "workload|runs of seven one-beat segments between them: first to last payload beat"
     "workload|runs of forty segments of 15 or 16 bytes between them: first to last payload beat"
-    "workload|block interval"
+    "${keystream_checks[@]}"
 )
 stage planner "eco/eco1_rtl.patch release12/builder_rtl.patch release12/builder_segments_rtl.patch" "workload" \
     "${planner_checks[@]}" || status=1
@@ -169,18 +200,17 @@ if ! grep -q third_valid "$work/planner/src/rtl/record_builder.sv" \
     echo "faults_before_mend: the third stage's RTL is not the one with the builder's mends alone"
     status=1
 fi
+only_checks planner "${planner_checks[@]}"
 
-# Those checks and no other
-while read -r line; do
-    expected=0
-    for check in "${planner_checks[@]}"; do
-        case "$line" in *"${check#*|}"*) expected=1 ;; esac
-    done
-    if [ $expected -eq 0 ]; then
-        echo "faults_before_mend: the workload run failed on another check (planner): ${line:0:160}"
-        status=1
-    fi
-done < <(grep '^ERROR' "$work/planner/workload.log" 2>/dev/null)
+# RTL with the planner's mend but without the keystream's
+stage keystream "eco/eco1_rtl.patch release12/builder_rtl.patch release12/builder_segments_rtl.patch release12/planner_rtl.patch" \
+    "workload" "${keystream_checks[@]}" || status=1
+if ! grep -q plan_ahead "$work/keystream/src/rtl/context_controller.sv" \
+   || grep -q reserve_ahead "$work/keystream/src/rtl/context_jobs.sv"; then
+    echo "faults_before_mend: the fourth stage's RTL is not the one with the planner's mend but not the keystream's"
+    status=1
+fi
+only_checks keystream "${keystream_checks[@]}"
 
 [ $status -eq 0 ] && echo "PASS faults_before_mend: every fault caught on the RTL without its mend"
 exit $status
