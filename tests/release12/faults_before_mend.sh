@@ -122,7 +122,7 @@ EOT
     for check in "$@"; do
         run=${check%%|*}
         message=${check#*|}
-        line=$(grep -m 1 -F -- "$message" "$dir/$run.log")
+        line=$(grep "^ERROR" "$dir/$run.log" | grep -m 1 -F -- "$message")
         if [ -n "$line" ]; then
             echo "caught ($run): ${line:0:160}"
         else
