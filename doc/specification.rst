@@ -15,10 +15,11 @@ clocked at 1.0 GHz. Plaintext and segment descriptors enter on the west edge, se
 east edge, and configuration uses APB on the south edge. Release 1.1 of the engine is commit
 25e0969, signed off by run R13 (a clean checkout of bc7bad1, whose design and flow it holds) and by
 the release run on 25e0969, which printed SIGNOFF PASS. Release 1.2 adds the key-installed flags
-(sections 2.2, 5.2 and 9), the record builder's mends (sections 4.3, 6, 7 and 8.1) and the
-planner's look-ahead over same-session descriptors (sections 7 and 8.4), and is laid out anew with
-release 1.1's outline (section 11.3). Release 1.1 behaves as before, with installed keys usable
-across a core reset and a session setup accepted on any key handle.
+(sections 2.2, 5.2 and 9), the record builder's mends (sections 4.3, 6, 7 and 8.1), the planner's
+look-ahead over same-session descriptors and the keystream jobs issued ahead of the portions
+(sections 7 and 8.4), and is laid out anew with release 1.1's outline (section 11.3). Release 1.1
+behaves as before, with installed keys usable across a core reset and a session setup accepted on
+any key handle.
 
 A descriptor describes one TCP segment of one session. The engine walks the segment's wire bytes
 in order: bytes of a record that an earlier segment began, then whole records, then the start of
@@ -448,21 +449,17 @@ The figures below hold without back-pressure from the east port (``seg_tready`` 
 
 **Block interval.** Within one record, the engine sustains one 16-byte block every 4 cycles,
 limited by the GHASH unit (with ``AES_CORES`` = 2 it would be 5.5 cycles, limited by the AES
-cores). This holds across back-to-back segments of the session, whatever their length, and a
-same-session segment boundary adds no bubble, with two exceptions. The engine takes at most one
-west beat a cycle, so a block whose bytes come in more than four west beats (a split last beat, a
-segment of one beat and the first beats of the next segment) takes one cycle more for each beat
-past the fourth. A run of short segments can also wait for its keystream. A keystream block reaches
-the builder 26 cycles after the planner lays out the portion that processes its first byte, and at
-most ten portions are laid out ahead of the builder's beats (section 8.4). Runs of up to seven
-back-to-back one-beat segments keep the block interval, and so do runs of forty segments of 15 or
-16 bytes. Longer runs can wait for keystream once the portions laid out ahead of the builder are
-used up, as runs of 8 to 16 one-beat segments of 1 to 8 bytes and runs of forty segments of 8 to 13
-bytes do. Release 1.2 lists this as open. A record adds three GHASH jobs (header, length block, and
-a separate last block when the type byte stands alone) and one AES job (E(K, J0)). The block
-interval is measured over the plaintext of records that span several segments, from the acceptance
-of a record's first payload beat to the acceptance of its last, less one cycle for each beat past
-the fourth of a block, divided by its number of 16-byte blocks.
+cores). This holds across back-to-back segments of the session, whatever their length and however
+many short segments follow one another, and a same-session segment boundary adds no bubble. The
+engine takes at most one west beat a cycle, so a block whose bytes come in more than four west
+beats (a split last beat, a segment of one beat and the first beats of the next segment) takes one
+cycle more for each beat past the fourth. A keystream block reaches the builder 26 cycles after the
+planner lays out the portion that asks for it, so the job unit issues a record's keystream jobs
+ahead of its portions (section 8.4). A record adds three GHASH jobs (header, length block, and a
+separate last block when the type byte stands alone) and one AES job (E(K, J0)). The block interval
+is measured over the plaintext of records that span several segments, from the acceptance of a
+record's first payload beat to the acceptance of its last, less one cycle for each beat past the
+fourth of a block, divided by its number of 16-byte blocks.
 
 **Cipher latency.** The latency of a ciphertext beat is counted from the cycle in which the west
 beat that completes an east beat is accepted to the cycle in which that east beat is first presented
@@ -601,15 +598,26 @@ written back once no such descriptor waits: before a descriptor of another sessi
 one, and when the FIFO runs empty. A command's drain and ``SESSION_READ`` therefore always find the
 state in bank 4.
 
-For each portion the planner sends the builder one portion entry and issues the AES jobs that the
-portion needs, in this order: E(K, J0) if the record starts in the portion, then one keystream job
-for every ciphertext block whose first byte the portion processes. A portion processes the
-ciphertext bytes of its own plaintext, and also the type byte when it carries the record's last
-plaintext byte. The job unit takes a portion in every cycle in which its step or issue register is
-empty, so portions without jobs pass at one a cycle. The planner runs ahead of the builder as far
-as the keystream buffer has room (8 blocks), and issues a job only when its result has a reserved
-place there. It also holds at most ten portions ahead of the builder's beats: its portion register,
-the portion FIFO of 4, and the builder's three entry registers and two slots (section 8.1).
+For each portion the planner sends the builder one portion entry and the job unit one copy. The
+portion asks for E(K, J0) if the record starts in it, then for one keystream block for every
+ciphertext block whose first byte it processes, so a block shared by short segments is issued once.
+A portion processes the ciphertext bytes of its own plaintext, and also the type byte when it
+carries the record's last plaintext byte. The planner holds at most ten portions ahead of the
+builder's beats: its portion register, the portion FIFO of 4, and the builder's three entry
+registers and two slots (section 8.1).
+
+The job unit issues a job only when its result has a reserved place in the keystream buffer (8
+blocks). Once the jobs of a portion are issued, it goes on with the record's next counter blocks
+(jobs ahead) up to the record's last block. A keystream block reaches the builder 26 cycles after
+the planner lays out the portion that asks for it (3 cycles to the job unit's issue register, 21
+in the AES core, 2 into the buffer's output register), and ten portions of one beat each last fewer
+cycles than that, so without jobs ahead a run of short segments would wait for its keystream. The
+first portion of a carried descriptor that goes on with the record merges into the issue register
+at once and claims the jobs ahead that it needs. The buffer shows the builder only blocks that a
+portion has claimed. Any other portion enters the issue register once the jobs of the portion
+before have been issued, and first discards the jobs ahead that are left. A command discards them
+as it starts to drain. A discarded job's place is freed when its result arrives, and a record
+resumed later issues those blocks again.
 
 For an invalid session the planner lays out nothing. It sends one drop portion for each packet of
 ``packet_count``, and the builder consumes each such packet up to its ``pay_tlast``. The length of
@@ -625,9 +633,9 @@ the session was invalid (a drop portion).
 
 The builder keeps the live context of one session: the hash Y (or the finished tag while its bytes
 are carried over), the tag mask M, the unfinished ciphertext block U (its k ciphertext bytes
-together with the 16 - k unused keystream bytes, so that no counter block is ever issued twice) and
-the hash subkey H. Bank 0 holds Y or the tag, bank 1 holds M, bank 2 holds U, and H is read from
-bank 6 by key handle.
+together with the 16 - k unused keystream bytes, so that a record that goes on in a later segment
+never needs that counter block again) and the hash subkey H. Bank 0 holds Y or the tag, bank 1
+holds M, bank 2 holds U, and H is read from bank 6 by key handle.
 
 When a segment follows of the same session and key handle, the live context is used as it is
 (bypass). When another session follows, the live context is written back once the old segment's
@@ -822,14 +830,14 @@ Release 1.1's RTL, testbench and scripts stay as they are, so that ``make signof
 rebuilds and signs off its database. Release 1.2's changes are patches, which ``make`` applies in
 order to a copy of the sources under ``build/release12/src``: those in ``eco/`` add the
 key-installed flags (RTL, testbench, reference model and test cases), and those in ``release12/``
-the record builder's mends and the planner's look-ahead (RTL and testbench). The copy goes through
-the release's flow from synthesis to GDS in a work folder of its own (``build/flow_release12``),
-with every script and setting of release 1.1 but one. The die (0, 0) to (235.495, 158.338) um and
-the core from (2, 2) um to 2 um inside the die are given in place of the utilization, so that the
-outline, the pins and the supply pins stay where release 1.1 has them. Release 1.2 synthesizes to
-18,954 um² with the SRAMs, 1.9% more than release 1.1, so the starting utilization is 53.1% rather
-than 52% (run R20). The sign-off configuration is ``signoff/tls_record_engine_release12.toml``,
-with the same limits (``make signoff``).
+the record builder's mends, the planner's look-ahead and the jobs ahead (RTL and testbench). The
+copy goes through the release's flow from synthesis to GDS in a work folder of its own
+(``build/flow_release12``), with every script and setting of release 1.1 but one. The die (0, 0) to
+(235.495, 158.338) um and the core from (2, 2) um to 2 um inside the die are given in place of the
+utilization, so that the outline, the pins and the supply pins stay where release 1.1 has them.
+Release 1.2 synthesizes to 18,954 um² with the SRAMs, 1.9% more than release 1.1, so the starting
+utilization is 53.1% rather than 52% (run R20). The sign-off configuration is
+``signoff/tls_record_engine_release12.toml``, with the same limits (``make signoff``).
 
 The script ``eco/eco1_insert.py`` and the ``make eco1`` targets, which insert the key-installed
 flags into release 1.1's final database as a functional ECO, are not used by release 1.2
