@@ -35,7 +35,7 @@ SIGNOFF PASS).
 | Hold at SS and FF | no violation | +21.2 ps at SS, +12.4 ps at TT, +5.2 ps at FF (keystream to builder) | sign-off | +15.1 / +11.5 / +6.7 ps |
 | Slew, load, fanout | Liberty limits (320 ps slew) | met at every pin in both modes and all corners (worst 293.1 ps) | sign-off | met |
 | Clock pin slew | 60 ps at TT | 52.4 ps, worst of 11,386 clock pins | sign-off | 50.6 ps |
-| Block interval within a record, no bubble at a same-session segment boundary | 4.0 cycles | 4.000 cycles in the workload run, whose records hold short same-session segments and runs of 1 to 6 one-beat segments; **missed** for longer runs of short same-session segments, which wait for the context controller's planner (one descriptor every 5 cycles): a record with 16 one-beat segments of 8 bytes after a segment of 5,000 bytes spans 4,127 cycles against 4,096 in a test at the ports outside the bench, which has no such test yet. A block whose bytes come in more than four west beats takes a cycle for each beat past the fourth (specification section 7) | bench run `workload` | 4.000 |
+| Block interval within a record, no bubble at a same-session segment boundary | 4.0 cycles | 4.000 cycles in the workload run, whose records hold short same-session segments and runs of 1 to 6 one-beat segments; **missed** for longer runs of short same-session segments, which wait for the context controller's planner (one descriptor every 5 cycles): a record with 16 one-beat segments of 8 bytes after a segment of 5,000 bytes spans 4,127 cycles against 4,096 (`make release12-faults`, third stage). The mend at this commit, not yet laid out, holds 4.000 in the workload run, which now holds that record and runs of up to 40 segments of 1 to 16 bytes. A block whose bytes come in more than four west beats takes a cycle for each beat past the fourth (specification section 7) | bench run `workload` | 4.000 |
 | Cipher latency, fixed | at most 7 cycles | 5 (minimum 5) in every run without east back-pressure | bench | 5 |
 | Tag latency, fixed | at most 15 cycles | 15 (minimum 15) in every run without east back-pressure | bench | 15 |
 | Static IR drop | at most 3% per rail | VDD 1.50% (10.5 mV), VSS 2.14% (15.0 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off | 1.46% / 1.72% |
@@ -84,7 +84,13 @@ Release 1.2 is release 1.1 with two changes, laid out anew with release 1.1's di
   entry portion's first beat is planned a cycle ahead). A second E(K, J0) register takes
   back-to-back one-beat records from gaps of up to 19 cycles to the 10 or 11 of specification
   section 7. A second and third entry register let runs of one-beat segments hand on from
-  portion to portion without a gap (`release12/builder_segments_rtl.patch`).
+  portion to portion without a gap (`release12/builder_segments_rtl.patch`);
+- `release12/planner_rtl.patch` and `keystream_rtl.patch`: the context controller's planner lays
+  out a well-formed descriptor of the same session from the state that it holds, in the cycle
+  after the last portion of the one before, rather than one descriptor every 5 cycles, and the
+  job unit issues a record's keystream jobs ahead of its portions, so that runs of short
+  same-session segments keep the block interval (specification sections 7 and 8.4). These two
+  are not yet laid out.
 
 The copy goes through the release's flow in `build/flow_release12` and has its own sign-off
 configuration, `signoff/tls_record_engine_release12.toml`, with the same limits (`make signoff`).
@@ -96,12 +102,19 @@ RTL. ECO 1's insertion into release 1.1's database (`eco/eco1_insert.py`, `make 
 release 1.2 and runs neither in `make signoff` nor in continuous integration; it was last run at
 commit `d602c0b`.
 
-Release 1.2 is signed off by run R22 (targets table above), with the starting utilization of
-53.5% listed in `signoff/pending`. The release run (`signoff run
+Release 1.2 without the planner's look-ahead and the jobs ahead, as commit `3434c95` holds it,
+is signed off by run R22 (targets table above), with the starting utilization of 53.5% listed in
+`signoff/pending`. The release run (`signoff run
 signoff/tls_record_engine_release12.toml --release`) on commit `3434c95`, in a checkout beside
 the specification's lock with R22's build, printed SIGNOFF PASS with 30 checks passing (lock and
-record among them). Release 1.2 is not declared, because the block interval misses on long runs
-of short same-session segments.
+record among them). Release 1.2 is not declared. R22's design misses the block interval on long
+runs of short same-session segments, and the mend, the last two patches above, has passed the
+bench but has no layout yet: the views in `views/release12` are R22's, and `make signoff` at this
+commit builds a layout that has not been run. On the sources with the mend, `make ci` (commit
+`8b58766`, the merge that brought the two patches, in a clean checkout) passed the bench (12 of
+12 runs, 4.000 cycles a block), coverage (99.50% of lines, 99.32% of branches), mutants (28 of
+30 and 16 of 20 caught), all four stages of `make release12-faults`, and placement with setup
+at +33.2 ps and a starting utilization of 53.8% (19,198 um2).
 
 ## Interface change of release 1.2
 
@@ -205,9 +218,9 @@ A tree-stage trial cloned the clock gates by region and moved them towards the r
 (`runs/clock_gates_trial.rst`). Neither shortened the insertion delay or removed the delay
 buffers of the register tree, so neither is used.
 
-Open: no target and no check of release 1.1. Open for release 1.2: the block interval on runs
-of short same-session segments longer than the builder's lead, which wait for the context
-controller's planner (one descriptor every 5 cycles; targets table), with no bench test yet;
+Open: no target and no check of release 1.1. Open for release 1.2: the layout and sign-off of the
+planner's look-ahead and the jobs ahead, which mend the block interval on long runs of short
+same-session segments (section Release 1.2);
 the starting utilization of 53.5% over release 1.1's core, listed in `signoff/pending`, which a
 core sized for 52% could only meet with a die over the specification's 37,600 um2 (about
 38,300 um2); and a clean-checkout run of the release's flow at the signed-off commit (R22 kept
@@ -232,11 +245,13 @@ mutants of release 1.1 survive, none of which a check at the ports can catch (5,
 30 in the record builder change nothing in any reachable state, 98 and 107 in the command
 crossing's core side only change timing that the specification leaves free; `tb/README.rst`
 section 6); mutant 5 is proved silent, 29 and 30 are argued from the grant logic and probes.
-Release 1.2's draw leaves 5, 32, 99, 104 and 109: 32 (the GHASH job queue's carry) changes no
-output, argued from the grant rule and a probe, and 104 (the builder's slot 0 ready term held
-at 0 while the slot does not advance) gave the design's twelve logs line for line and the same
-gaps in a descriptor-delay probe, so no test at the ports has been found for it
-(`release12/README.rst`). In
+Release 1.2's draw leaves 5, 32, 97, 102, 107 and 112 (R22's design, without the last two
+patches, left 5, 32, 99, 104 and 109 under other numbers): 32 (the GHASH job queue's carry)
+changes no output, argued from the grant rule and a probe; 107 (the builder's slot 0 ready term
+held at 0 while the slot does not advance) gave the design's twelve logs line for line and the
+same gaps in a descriptor-delay probe, so no test at the ports has been found for it; 97 (the
+job unit's step register loaded every cycle) only differs while jobs ahead are stopped, and
+printed the design's logs line for line (`release12/README.rst`). In
 release 1.1 a session set up on a key handle that was never installed is accepted, and release
 1.2 refuses it. `packet_count` is not
 checked against the layout for a valid session. The flow generator must split a piece's last
