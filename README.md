@@ -114,7 +114,11 @@ commit builds a layout that has not been run. On the sources with the mend, `mak
 `8b58766`, the merge that brought the two patches, in a clean checkout) passed the bench (12 of
 12 runs, 4.000 cycles a block), coverage (99.50% of lines, 99.32% of branches), mutants (28 of
 30 and 16 of 20 caught), all four stages of `make release12-faults`, and placement with setup
-at +33.2 ps and a starting utilization of 53.8% (19,198 um2).
+at +33.2 ps and a starting utilization of 53.8% (19,198 um2). A trial of that commit through the
+tree and global routing, outside `make`, gave setup +15.4 ps after global routing (R21: +15.7
+ps), but left 69 of bank 4's write-data pins below the SRAM hold margin with too little setup
+slack for a delay buffer (R21: 2), which the layout must settle (`release12/README.rst`,
+section 7).
 
 ## Interface change of release 1.2
 
