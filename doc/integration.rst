@@ -463,29 +463,31 @@ such a setup ends with ``ERROR`` (section 8). The weaknesses below are known and
 13. Release 1.2
 ===============
 
-Release 1.2 is laid out anew from release 1.1's RTL with the key-installed flags and the record
-builder's mends, in release 1.1's die and core (TLS Record Engine Specification, section 11.3).
-Its LEF view equals release 1.1's but for its generator line, so the outline, the pin
-positions and layers of section 3 and the supply pins of section 4 hold unchanged. Software must
-install every key handle again after a core reset (section 8), and the flow generator's
-``pay_tkeep`` on a ``pay_tlast`` beat is read as its run of enables from lane 0 (specification,
-sections 4.3 and 6). Run R22 gives the figures below and printed SIGNOFF PASS. The views are
-committed in ``views/release12``, and the views check timed every port through them within
-0.2 ps of the flat design. Hold from the input ports keeps at least 6 ps at FF at sign-off, the
-margin for flat timing at the top. The tightest hold, +5.2 ps at FF, lies inside the block.
+Release 1.2 is laid out anew from release 1.1's RTL with the key-installed flags, the record
+builder's mends, the planner's look-ahead and the keystream jobs issued ahead, in release 1.1's
+die and core (TLS Record Engine Specification, section 11.3). Its LEF view equals release 1.1's
+but for its generator line, so the outline, the pin positions and layers of section 3 and the
+supply pins of section 4 hold unchanged. Software must install every key handle again after a
+core reset (section 8), and the flow generator's ``pay_tkeep`` on a ``pay_tlast`` beat is read as
+its run of enables from lane 0 (specification, sections 4.3 and 6). Run R23 gives the figures
+below and printed SIGNOFF PASS. The views are committed in ``views/release12``, and the views
+check timed every port through them within 0.1 ps of the flat design. Hold from the input ports
+keeps at least 9.7 ps at FF at sign-off, above the 6 ps margin for flat timing at the top. The
+tightest hold, +2.6 ps at FF, lies inside the block, from ``u_record_builder.ekj0_second`` to
+``ekj0``. It is below that margin, so a top that times the block flat should check it.
 
 .. table::
 
    ================================= ==========================================================
-   Figure                            R22
+   Figure                            R23
    ================================= ==========================================================
-   setup, SS                         +7.2 ps (GHASH digit loop)
-   hold, SS / TT / FF                +21.2 / +12.4 / +5.2 ps
-   ``clk`` insertion, SS             342.1 / 389.8 / 443.4 ps (min / mean / max), skew 101.2 ps
-   ``clk`` insertion, FF             209.3 / 241.5 / 282.0 ps, skew 72.7 ps
-   port register skew, ``clk``, SS   40.0 ps from the mean (at most 50 ps), sign-off
-   power, workload                   76.6 mW, of which SRAMs 47.7 mW
-   static drop ``VDD`` / ``VSS``     1.50% (10.5 mV) / 2.14% (15.0 mV)
-   left for the chip's grid          0.86% (6.0 mV), set by ``VSS``
+   setup, SS                         +6.7 ps (GHASH digit loop)
+   hold, SS / TT / FF                +18.8 / +9.2 / +2.6 ps
+   ``clk`` insertion, SS             362.8 / 414.9 / 482.0 ps (min / mean / max), skew 119.2 ps
+   ``clk`` insertion, FF             221.9 / 255.0 / 302.3 ps, skew 80.4 ps
+   port register skew, ``clk``, SS   24.6 ps from the mean (at most 50 ps), sign-off
+   power, workload                   77.4 mW, of which SRAMs 47.7 mW
+   static drop ``VDD`` / ``VSS``     1.52% (10.6 mV) / 1.59% (11.1 mV)
+   left for the chip's grid          1.41% (9.9 mV), set by ``VSS``
    ================================= ==========================================================
 

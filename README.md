@@ -9,43 +9,40 @@ the south edge. The design holds three AES cores, a 32-bit digit-serial GHASH un
 builder, the context controller with five 256x128 context banks and the key table with two
 256x128 key banks.
 
-![Routed layout of run R21](runs/images/routed_r21.png)
+![Routed layout of run R23](runs/images/routed_r23.png)
 
-Routed layout of run R21 (release 1.2), whose placement run R22 keeps: SRAMs (grey boxes) in
-the north row, and the flops of each unit in its colour: AES cores red, GHASH unit blue, record
-builder green, context controller orange, APB registers purple. Gates, buffers and fillers,
-which flat synthesis and the flow name without a unit, are not drawn, nor are R22's 142 ECO
-cells.
+Routed layout of run R23 (release 1.2): SRAMs (grey boxes) in the north row, and the flops of
+each unit in its colour: AES cores red, GHASH unit blue, record builder green, context controller
+orange, APB registers purple. Gates, buffers and fillers, which flat synthesis and the flow name
+without a unit, are not drawn.
 
 ## Targets and results
 
 Release 1.2 is the design that this repository now builds (section Release 1.2). Its figures
-below come from run R22 (`runs/release12_r22.rst`): `make release12-final THREADS=12` of
-commit `cb9d186` in the checkout of run R21, a clean checkout of `0b7e578` whose stages up to
-the detailed route R22 kept by their content stamps, followed by its views (committed at
-`7b30196`), the whole sign-off run with `--record` at `7b30196` and the project's own checks.
-Timing is at SS (0.63 V, 100 C), TT and FF with 5% OCV, 10% on the SRAMs, 30 ps setup and 8 ps
-hold uncertainty, propagated clocks and extracted parasitics. R22 printed SIGNOFF PASS with 28
-checks passing. The last column gives release 1.1's figures (run R13, commit `bc7bad1`,
-SIGNOFF PASS).
+below come from run R23 (`runs/release12_r23.rst`): `make release12-final THREADS=12` from a
+clean checkout of commit `3be56df`, followed by its views (committed at `1ade83b`), the whole
+sign-off run with `--record` at `1ade83b` and the project's own checks. Timing is at SS (0.63 V,
+100 C), TT and FF with 5% OCV, 10% on the SRAMs, 30 ps setup and 8 ps hold uncertainty,
+propagated clocks and extracted parasitics. R23 printed SIGNOFF PASS with 28 checks passing.
+The last column gives release 1.1's figures (run R13, commit `bc7bad1`, SIGNOFF PASS).
 
-| Target | Required | Release 1.2, R22 | Source | Release 1.1, R13 |
+| Target | Required | Release 1.2, R23 | Source | Release 1.1, R13 |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz, setup met at SS | worst setup slack +7.2 ps at SS in func (GHASH digit loop); met in both modes at every corner | sign-off | +7.4 ps |
-| Hold at SS and FF | no violation | +21.2 ps at SS, +12.4 ps at TT, +5.2 ps at FF (keystream to builder) | sign-off | +15.1 / +11.5 / +6.7 ps |
-| Slew, load, fanout | Liberty limits (320 ps slew) | met at every pin in both modes and all corners (worst 293.1 ps) | sign-off | met |
-| Clock pin slew | 60 ps at TT | 52.4 ps, worst of 11,386 clock pins | sign-off | 50.6 ps |
-| Block interval within a record, no bubble at a same-session segment boundary | 4.0 cycles | 4.000 cycles in the workload run, whose records hold short same-session segments and runs of 1 to 6 one-beat segments; **missed** for longer runs of short same-session segments, which wait for the context controller's planner (one descriptor every 5 cycles): a record with 16 one-beat segments of 8 bytes after a segment of 5,000 bytes spans 4,127 cycles against 4,096 (`make release12-faults`, third stage). The mend at this commit, not yet laid out, holds 4.000 in the workload run, which now holds that record and runs of up to 40 segments of 1 to 16 bytes. A block whose bytes come in more than four west beats takes a cycle for each beat past the fourth (specification section 7) | bench run `workload` | 4.000 |
+| Core clock | 1.0 GHz, setup met at SS | worst setup slack +6.7 ps at SS in func (GHASH digit loop); met in both modes at every corner | sign-off | +7.4 ps |
+| Hold at SS and FF | no violation | +18.8 ps at SS, +9.2 ps at TT, +2.6 ps at FF (second E(K, J0) register to `ekj0`); from input ports +9.7 ps at FF | sign-off | +15.1 / +11.5 / +6.7 ps |
+| Slew, load, fanout | Liberty limits (320 ps slew) | met at every pin in both modes and all corners (worst 292.0 ps) | sign-off | met |
+| Clock pin slew | 60 ps at TT | 52.6 ps, worst of 11,433 clock pins | sign-off | 50.6 ps |
+| Block interval within a record, no bubble at a same-session segment boundary | 4.0 cycles | 4.000 cycles in the workload run, whose records hold short same-session segments, a record with 16 one-beat segments after a segment of 5,000 bytes (4,096 cycles for 1,024 blocks), runs of 12 to 16 one-beat segments and runs of forty segments of 1 to 16 bytes. A block whose bytes come in more than four west beats takes a cycle for each beat past the fourth (specification section 7) | bench run `workload` | 4.000 |
 | Cipher latency, fixed | at most 7 cycles | 5 (minimum 5) in every run without east back-pressure | bench | 5 |
 | Tag latency, fixed | at most 15 cycles | 15 (minimum 15) in every run without east back-pressure | bench | 15 |
-| Static IR drop | at most 3% per rail | VDD 1.50% (10.5 mV), VSS 2.14% (15.0 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off | 1.46% / 1.72% |
-| SLVT share | at most 28% of cells | 3.96% | `make slvt-share` | 3.94% |
-| Starting utilization | 52% | **missed**: 53.5% (19,088 um2 synthesized with SRAMs over release 1.1's core of 35,673 um2), 0.5 point outside the check's 52% +- 1 | `make check-final` | 52.1% |
+| Static IR drop | at most 3% per rail | VDD 1.52% (10.6 mV), VSS 1.59% (11.1 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off | 1.46% / 1.72% |
+| SLVT share | at most 28% of cells | 3.98% | `make slvt-share` | 3.94% |
+| Starting utilization | 52% | **missed**: 53.8% (19,198 um2 synthesized with SRAMs over release 1.1's core of 35,673 um2), 0.8 point outside the check's 52% +- 1 | `make check-final` | 52.1% |
 | Outline | 1.5:1, long side west-east; die at most 37,600 um2 | core 231.4 x 154.2 um (1.501), die 235.5 x 158.3 um (37,287.8 um2), release 1.1's; LEF view equal to release 1.1's but for its first line | `make check-final` and sign-off | the same |
-| Size | about 50,000 cells, 7 SRAMs | 64,710 logic cells synthesized (69,132 with buffers and ties), 78,249 placed with tree, hold and ECO buffers, 7 SRAMs | sign-off | 61,127 / 65,195 / 73,199 |
+| Size | about 50,000 cells, 7 SRAMs | 65,778 logic cells synthesized (70,308 with buffers and ties), 78,452 placed with tree, hold and ECO buffers, 7 SRAMs | sign-off | 61,127 / 65,195 / 73,199 |
 | Routing, DRC, LVS, antennas | clean | router and routing check 0, DRC 0 outside stock-block classes, LVS trace clean; antenna not applicable (no rules in the kit) | sign-off | clean |
-| Power (workload) | reported | 76.6 mW (SRAMs 47.7 mW) | sign-off | 74.9 mW |
-| Clock insertion and skew | reported | clk at SS 342 / 390 / 443 ps (min / mean / max), skew 101 ps (99th percentile 436 ps); at FF 209 / 242 / 282 ps, skew 73 ps; the same in both modes | `make clock-report` | clk at SS 348 / 388 / 422 ps, skew 75 ps |
+| Power (workload) | reported | 77.4 mW (SRAMs 47.7 mW) | sign-off | 74.9 mW |
+| Clock insertion and skew | reported | clk at SS 363 / 415 / 482 ps (min / mean / max), skew 119 ps (99th percentile 451 ps); at FF 222 / 255 / 302 ps, skew 80 ps; the same in both modes | `make clock-report` | clk at SS 348 / 388 / 422 ps, skew 75 ps |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; lock, frozen, antenna, levels, faults and record not applicable | sign-off | SIGNOFF PASS |
 
 `AES_CORES` is 3. Synthesis gave 59,101 cells with two cores, 65,641 with three and 72,567 with
@@ -89,8 +86,7 @@ Release 1.2 is release 1.1 with two changes, laid out anew with release 1.1's di
   out a well-formed descriptor of the same session from the state that it holds, in the cycle
   after the last portion of the one before, rather than one descriptor every 5 cycles, and the
   job unit issues a record's keystream jobs ahead of its portions, so that runs of short
-  same-session segments keep the block interval (specification sections 7 and 8.4). These two
-  are not yet laid out.
+  same-session segments keep the block interval (specification sections 7 and 8.4).
 
 The copy goes through the release's flow in `build/flow_release12` and has its own sign-off
 configuration, `signoff/tls_record_engine_release12.toml`, with the same limits (`make signoff`).
@@ -102,23 +98,11 @@ RTL. ECO 1's insertion into release 1.1's database (`eco/eco1_insert.py`, `make 
 release 1.2 and runs neither in `make signoff` nor in continuous integration; it was last run at
 commit `d602c0b`.
 
-Release 1.2 without the planner's look-ahead and the jobs ahead, as commit `3434c95` holds it,
-is signed off by run R22 (targets table above), with the starting utilization of 53.5% listed in
-`signoff/pending`. The release run (`signoff run
-signoff/tls_record_engine_release12.toml --release`) on commit `3434c95`, in a checkout beside
-the specification's lock with R22's build, printed SIGNOFF PASS with 30 checks passing (lock and
-record among them). Release 1.2 is not declared. R22's design misses the block interval on long
-runs of short same-session segments, and the mend, the last two patches above, has passed the
-bench but has no layout yet: the views in `views/release12` are R22's, and `make signoff` at this
-commit builds a layout that has not been run. On the sources with the mend, `make ci` (commit
-`8b58766`, the merge that brought the two patches, in a clean checkout) passed the bench (12 of
-12 runs, 4.000 cycles a block), coverage (99.50% of lines, 99.32% of branches), mutants (28 of
-30 and 16 of 20 caught), all four stages of `make release12-faults`, and placement with setup
-at +33.2 ps and a starting utilization of 53.8% (19,198 um2). A trial of that commit through the
-tree and global routing, outside `make`, gave setup +15.4 ps after global routing (R21: +15.7
-ps), but left 69 of bank 4's write-data pins below the SRAM hold margin with too little setup
-slack for a delay buffer (R21: 2), which the layout must settle (`release12/README.rst`,
-section 7).
+Run R23 laid out the release with all of these patches and signed it off (targets table
+above), with the starting utilization of 53.8% listed in `signoff/pending`. The release run
+(`signoff run signoff/tls_record_engine_release12.toml --release`) on commit `55a27cb`, in a
+checkout beside the specification's lock with R23's build, printed SIGNOFF PASS with 30 checks passing (lock and record among them).
+Release 1.2 is not declared yet.
 
 ## Interface change of release 1.2
 
@@ -164,7 +148,7 @@ applicable.
 Release 1.1 is signed off: run R13, `make signoff` from a clean checkout of commit `bc7bad1`,
 reached the GDS and printed SIGNOFF PASS, and the project's own checks passed on it. Run R17
 rebuilt it with R13's figures, SIGNOFF PASS and passing own checks (`runs/eco1_r18.rst`). It was
-not rebuilt this time. Release 1.2 is signed off by run R22 (section Release 1.2).
+not rebuilt this time. Release 1.2 is signed off by run R23 (section Release 1.2).
 
 Closed: specification (`doc/specification.rst`), interface behaviour (`doc/interface.rst`),
 review table (`doc/design_review.rst`), integration notes for the chip team
@@ -190,23 +174,18 @@ chains), the four-state reset simulation, the SLVT share, the floorplan check an
 report pass on R13; the first four were each seen to fail on a bad input. Coverage and mutants
 run in CI.
 
-On release 1.2's run R22 the sign-off command passes design, bench, coverage (99.47% of lines,
-99.29% of branches), mutants (28 of 30 and 17 of 20 caught), gatesim, size, equiv, rtl,
+On release 1.2's run R23 the sign-off command passes design, bench, coverage (99.50% of lines,
+99.32% of branches), mutants (28 of 30 and 16 of 20 caught), gatesim, size, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
 parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals and rebuilt (28
-checks, `runs/release12_r22.rst`). Its equivalence check notes that 382 of 35,141 compare
+checks, `runs/release12_r23.rst`). Its equivalence check notes that 384 of 35,303 compare
 points, all in the GHASH unit's `result_value`, rest on 20,000 random cycles rather than a
-proof. The project's own checks on R22 pass: the scan shift through all nine chains, the
-four-state reset simulation, the SLVT share (3.96%), the clock report and the views check
-(every port within 0.2 ps of the flat design in both modes); the floorplan check passes every
-item but the starting utilization, which is open (53.5%). The placement check reports an item
+proof. The project's own checks on R23 pass: the scan shift through all nine chains, the
+four-state reset simulation, the SLVT share (3.98%), the clock report and the views check
+(every port within 0.1 ps of the flat design in both modes); the floorplan check passes every
+item but the starting utilization, which is open (53.8%). The placement check reports an item
 as open only where `signoff/pending` lists it under the design's key, and fails on a listed
-item that passes; it was seen to fail on such a stale row. R22 is R21's layout with the route
-ECO run again: R21 had missed hold by 6.4 ps at FF on 35 input endpoints, because the flow's
-port budgets counted from a register 12.6 ps later than sign-off's at FF, and 6 clock pins at
-61.9 ps on short wire-bound leaves. The route ECO now adds hold buffers on input endpoints by
-that offset and splits leaves whose sinks pass 57 ps at the slow corner (specification,
-section 11.2).
+item that passes; it was seen to fail on such a stale row.
 
 The hand-off views (`make views`: GDS, LEF, Liberty of both modes at SS and FF, netlists with
 and without supplies, SPEF per corner and SDC per mode) in `views/` were built by `make views`
@@ -215,25 +194,25 @@ the views that `make views` builds (`[[rebuilt]]`). R13's own commit left that c
 because the committed views were then still R12's. `make views-check` timed every port through
 the Liberty views within 0.44 ps of the flat design, 1,232 slacks in the functional mode and
 1,268 in the shift mode at SS and FF (TLS Record Engine Integration Notes, section 11).
-Release 1.2's views in `views/release12` were built by `make release12-views` from R22's final
-database and committed at `7b30196`, and its sign-off run compared them as well.
+Release 1.2's views in `views/release12` were built by `make release12-views` from R23's final
+database and committed at `1ade83b`, and its sign-off run compared them as well.
 
 A tree-stage trial cloned the clock gates by region and moved them towards the root
 (`runs/clock_gates_trial.rst`). Neither shortened the insertion delay or removed the delay
 buffers of the register tree, so neither is used.
 
-Open: no target and no check of release 1.1. Open for release 1.2: the layout and sign-off of the
-planner's look-ahead and the jobs ahead, which mend the block interval on long runs of short
-same-session segments (section Release 1.2);
-the starting utilization of 53.5% over release 1.1's core, listed in `signoff/pending`, which a
-core sized for 52% could only meet with a die over the specification's 37,600 um2 (about
-38,300 um2); and a clean-checkout run of the release's flow at the signed-off commit (R22 kept
-R21's stages up to the detailed route by their content stamps). ECO 1 on
-release 1.1's database (runs R18 and R19) stays unfinished and unused. Open in the flow: a route
-ECO that routes only what changed and is clean at sign-off. The known weaknesses follow.
+Open: no target and no check of release 1.1. Open for release 1.2: the starting utilization of
+53.8% over release 1.1's core, listed in `signoff/pending`, which a core sized for 52% could
+only meet with a die over the specification's 37,600 um2 (about 38,500 um2), and the release's
+declaration. ECO 1 on release 1.1's database (runs R18 and R19) stays unfinished and unused.
+Open in the flow: a route ECO that routes only what changed and is clean at sign-off.
 
-Known weaknesses: the route ECO routes every net again from the kept global routes, which costs
-a detailed route (2,737 s and 32.5 GB at 12 threads in R13) and moves the slack of unchanged
+Known weaknesses: R23's worst hold inside the block, +2.6 ps at FF between the two E(K, J0)
+registers, is met but below the route ECO's 6 ps margin, which allows for hold reading 4 to 6 ps
+worse inside a block in flat timing of a top; the resizer's hold repair left two such endpoints
+at 3.9 and 4.1 ps, and the ECO's full route moved others. Hold from the input ports keeps 9.7
+ps at FF. R23's clock skew at SS, 119 ps, is 18 ps more than R22's and was not traced.
+The route ECO routes every net again from the kept global routes, which costs a detailed route (2,737 s and 32.5 GB at 12 threads in R13) and moves the slack of unchanged
 paths with it (setup +7.4 ps in R13 against +11.4 ps with R12's swaps alone). Three ways of
 routing only the changed nets were tried (`runs/route_eco_trials.rst`, `runs/closure_r15.rst`).
 Routes beside the old wires stopped with DRT-1231 on untouched flops in trial E8, and in trial
@@ -249,8 +228,8 @@ mutants of release 1.1 survive, none of which a check at the ports can catch (5,
 30 in the record builder change nothing in any reachable state, 98 and 107 in the command
 crossing's core side only change timing that the specification leaves free; `tb/README.rst`
 section 6); mutant 5 is proved silent, 29 and 30 are argued from the grant logic and probes.
-Release 1.2's draw leaves 5, 32, 97, 102, 107 and 112 (R22's design, without the last two
-patches, left 5, 32, 99, 104 and 109 under other numbers): 32 (the GHASH job queue's carry)
+Release 1.2's draw leaves 5, 32, 97, 102, 107 and 112. Mutants 102 (`counter_load`) and 112
+(`restart_count`) are release 1.1's 98 and 107 under new numbers; 32 (the GHASH job queue's carry)
 changes no output, argued from the grant rule and a probe; 107 (the builder's slot 0 ready term
 held at 0 while the slot does not advance) gave the design's twelve logs line for line and the
 same gaps in a descriptor-delay probe, so no test at the ports has been found for it; 97 (the
