@@ -17,7 +17,9 @@ east edge, and configuration uses APB on the south edge. Release 1.1 of the engi
 the release run on 25e0969, which printed SIGNOFF PASS. Release 1.2 adds the key-installed flags
 (sections 2.2, 5.2 and 9), the record builder's mends (sections 4.3, 6, 7 and 8.1), the planner's
 look-ahead over same-session descriptors and the keystream jobs issued ahead of the portions
-(sections 7 and 8.4), and is laid out anew with release 1.1's outline (section 11.3). Release 1.1
+(sections 7 and 8.4), and is laid out anew with release 1.1's outline (section 11.3). Release 1.2
+is commit 6a6205c, signed off by run R23 (a clean checkout of 3be56df, whose design and flow it
+holds) and by the release run on 6a6205c, which printed SIGNOFF PASS. Release 1.1
 behaves as before, with installed keys usable across a core reset and a session setup accepted on
 any key handle.
 

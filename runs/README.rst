@@ -220,6 +220,8 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
                                       pass, utilization 53.8% listed
    REL4  release run on R23's         ``signoff run --release`` on 55a27cb (R23's      ``release12_r23.rst``
          build                        views committed): SIGNOFF PASS, 30 passed
+   REL5  release run on R23's         ``signoff run --release`` on 6a6205c (release     ``release12_r23.rst``
+         build                        1.2): SIGNOFF PASS, 30 passed
    ===== ============================ ================================================ ===============================
 
 3. Run P8

@@ -18,8 +18,9 @@ without those two. The flow is R22's, with no script or setting changed.
 ======
 
 R23 is ``make release12-final THREADS=12`` from a clean checkout of ``3be56df`` in
-``/var/cache``, 21:19 to 23:51 UTC on 28 December (152 minutes). Its stages up to global routing
-gave the same databases as a trial of the same sources at the same thread count. The main
+``/var/cache``, 21:19 to 23:51 UTC on 28 December (152 minutes). Its placed database was equal, byte
+for byte, to that of a trial of the same sources at the same thread count, and its global route
+gave the trial's figures. The main
 figures are listed below.
 
 .. table::
@@ -139,7 +140,8 @@ UTC) and passed, with exit status 0. Their results are listed below.
 
 The release run on commit ``55a27cb`` (``signoff run signoff/tls_record_engine_release12.toml
 --release -j 10``), from a checkout beside the specification's lock whose build folder was
-R23's, 00:42 to 01:02 UTC, printed the line below. Its ``lock`` check compared the project with the
+R23's, 00:42 to 01:02 UTC, printed the line below. The same run on ``6a6205c``, which adds the
+documents, printed the same line (01:09 to 01:29 UTC), and release 1.2 is that commit. Its ``lock`` check compared the project with the
 lock, and its ``record`` check compared the figures with ``runs/signoff.csv``.
 
 .. code-block:: text

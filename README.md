@@ -98,11 +98,13 @@ RTL. ECO 1's insertion into release 1.1's database (`eco/eco1_insert.py`, `make 
 release 1.2 and runs neither in `make signoff` nor in continuous integration; it was last run at
 commit `d602c0b`.
 
-Run R23 laid out the release with all of these patches and signed it off (targets table
-above), with the starting utilization of 53.8% listed in `signoff/pending`. The release run
-(`signoff run signoff/tls_record_engine_release12.toml --release`) on commit `55a27cb`, in a
-checkout beside the specification's lock with R23's build, printed SIGNOFF PASS with 30 checks passing (lock and record among them).
-Release 1.2 is not declared yet.
+Release 1.2 is commit `6a6205c`. Its design and flow are those of commit `3be56df`, from whose
+clean checkout run R23 reached the GDS and printed SIGNOFF PASS (targets table above), with the
+starting utilization of 53.8% listed in `signoff/pending`; `6a6205c` adds R23's views, its
+figures for sign-off's record and documents. The release run (`signoff run
+signoff/tls_record_engine_release12.toml --release`) on `6a6205c`, in a checkout beside the
+specification's lock with R23's build, printed SIGNOFF PASS with 30 checks passing (lock and
+record among them), as did the one on `55a27cb` before the documents.
 
 ## Interface change of release 1.2
 
@@ -203,8 +205,7 @@ buffers of the register tree, so neither is used.
 
 Open: no target and no check of release 1.1. Open for release 1.2: the starting utilization of
 53.8% over release 1.1's core, listed in `signoff/pending`, which a core sized for 52% could
-only meet with a die over the specification's 37,600 um2 (about 38,500 um2), and the release's
-declaration. ECO 1 on release 1.1's database (runs R18 and R19) stays unfinished and unused.
+only meet with a die over the specification's 37,600 um2 (about 38,500 um2). ECO 1 on release 1.1's database (runs R18 and R19) stays unfinished and unused.
 Open in the flow: a route ECO that routes only what changed and is clean at sign-off.
 
 Known weaknesses: R23's worst hold inside the block, +2.6 ps at FF between the two E(K, J0)
