@@ -12,10 +12,9 @@ TLS Record Engine Integration Notes
 ``tls_record_engine`` is delivered as one flat hard macro on the ASAP7 PDK, clocked at 1.0 GHz.
 The flow generator abuts its west edge, the segmenter sits across a channel on its east edge, and
 APB, clocks, resets and test ports enter on the south edge. The north edge has no pins. The block
-contains seven ``fakeram_256x128`` SRAMs in one row along its north edge. Release 1.1 is signed
-off: run R13 (commit bc7bad1), ``make signoff`` from a clean checkout, printed SIGNOFF PASS.
-Release 1.2 keeps release 1.1's outline, pins and supply pins and is not signed off yet (section
-13).
+contains seven ``fakeram_256x128`` SRAMs in one row along its north edge. Release 1.2 keeps
+release 1.1's outline, pins and supply pins (section 13). The sign-off status of each release is
+given once, in the repository's README (section Closed and open).
 
 Values that the flow scripts and constraints set are given as design values. Figures measured on
 a run are kept in tables of their own, and every one of them comes from run R13 (commit

@@ -12,16 +12,13 @@ TLS Record Engine ``tls_record_engine``
 The TLS record engine encrypts TLS 1.3 application records with AES-128-GCM for 256 interleaved
 sessions and places the records into TCP segments. It is one flat hard macro on the ASAP7 PDK,
 clocked at 1.0 GHz. Plaintext and segment descriptors enter on the west edge, segments leave on the
-east edge, and configuration uses APB on the south edge. Release 1.1 of the engine is commit
-25e0969, signed off by run R13 (a clean checkout of bc7bad1, whose design and flow it holds) and by
-the release run on 25e0969, which printed SIGNOFF PASS. Release 1.2 adds the key-installed flags
-(sections 2.2, 5.2 and 9), the record builder's mends (sections 4.3, 6, 7 and 8.1), the planner's
-look-ahead over same-session descriptors and the keystream jobs issued ahead of the portions
-(sections 7 and 8.4), and is laid out anew with release 1.1's outline (section 11.3). Release 1.2
-is commit 6a6205c, signed off by run R23 (a clean checkout of 3be56df, whose design and flow it
-holds) and by the release run on 6a6205c, which printed SIGNOFF PASS. Release 1.1
-behaves as before, with installed keys usable across a core reset and a session setup accepted on
-any key handle.
+east edge, and configuration uses APB on the south edge. Release 1.2 adds to release 1.1 the
+key-installed flags (sections 2.2, 5.2 and 9), the record builder's mends (sections 4.3, 6, 7 and
+8.1), the planner's look-ahead over same-session descriptors and the keystream jobs issued ahead
+of the portions (sections 7 and 8.4), and is laid out anew with release 1.1's outline (section
+11.3). Release 1.1 behaves as before, with installed keys usable across a core reset and a session
+setup accepted on any key handle. The commit and the sign-off status of each release are given
+once, in the repository's README (section Closed and open).
 
 A descriptor describes one TCP segment of one session. The engine walks the segment's wire bytes
 in order: bytes of a record that an earlier segment began, then whole records, then the start of
@@ -459,9 +456,9 @@ cycle more for each beat past the fourth. A keystream block reaches the builder 
 planner lays out the portion that asks for it, so the job unit issues a record's keystream jobs
 ahead of its portions (section 8.4). A record adds three GHASH jobs (header, length block, and a
 separate last block when the type byte stands alone) and one AES job (E(K, J0)). The block interval
-is measured over the plaintext of records that span several segments, from the acceptance of a
-record's first payload beat to the acceptance of its last, less one cycle for each beat past the
-fourth of a block, divided by its number of 16-byte blocks.
+is measured over the plaintext of records that span several segments, from the acceptance of the
+beat that completes a record's first block to the acceptance of its last, less one cycle for each
+beat past the fourth of a block, divided by its number of 16-byte blocks.
 
 **Cipher latency.** The latency of a ciphertext beat is counted from the cycle in which the west
 beat that completes an east beat is accepted to the cycle in which that east beat is first presented
@@ -618,7 +615,9 @@ first portion of a carried descriptor that goes on with the record merges into t
 at once and claims the jobs ahead that it needs. The buffer shows the builder only blocks that a
 portion has claimed. Any other portion enters the issue register once the jobs of the portion
 before have been issued, and first discards the jobs ahead that are left. A command discards them
-as it starts to drain. A discarded job's place is freed when its result arrives, and a record
+as it starts to drain. A discard also takes the job unit's next counter back to the first
+discarded block, so that the record's next portion is issued its own counters after a command that
+ends without a drain. A discarded job's place is freed when its result arrives, and a record
 resumed later issues those blocks again.
 
 For an invalid session the planner lays out nothing. It sends one drop portion for each packet of
@@ -843,9 +842,10 @@ Release 1.1's RTL, testbench and scripts stay as they are, so that ``make signof
 rebuilds and signs off its database. Release 1.2's changes are patches, which ``make`` applies in
 order to a copy of the sources under ``build/release12/src``: those in ``eco/`` add the
 key-installed flags (RTL, testbench, reference model and test cases), and those in ``release12/``
-the record builder's mends, the planner's look-ahead and the jobs ahead (RTL and testbench). The
-copy goes through the release's flow from synthesis to GDS in a work folder of its own
-(``build/flow_release12``), with every script and setting of release 1.1 but two. The die (0, 0)
+the record builder's mends, the planner's look-ahead, the jobs ahead and the mends for commands
+between descriptors (RTL and testbench). The copy goes through the release's flow from synthesis
+to GDS in a work folder of its own (``build/flow_release12``), with every script and setting of
+release 1.1 but two. The die (0, 0)
 to (235.495, 158.338) um and the core from (2, 2) um to 2 um inside the die are given in place of
 the utilization, so that the outline, the pins and the supply pins stay where release 1.1 has
 them. The tree stage splits leaves whose far sinks lie beyond 80 um rather than 100 um

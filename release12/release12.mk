@@ -9,7 +9,7 @@ REL12_PATCHES  := eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco1_model.patch eco/
                   release12/builder_segments_rtl.patch release12/builder_segments_tb.patch \
                   release12/planner_rtl.patch release12/planner_tb.patch \
                   release12/keystream_rtl.patch release12/keystream_tb.patch \
-                  release12/commands_rtl.patch
+                  release12/commands_rtl.patch release12/commands_tb.patch release12/interval_tb.patch
 REL12_RTL      := $(patsubst rtl/%,$(CURDIR)/$(REL12_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 REL12_WORK     := $(CURDIR)/build/flow_release12
 REL12_RESULTS  := $(REL12_WORK)/results/asap7/tls_record_engine/base

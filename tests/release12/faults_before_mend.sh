@@ -5,7 +5,7 @@
 
 # Usage: tests/release12/faults_before_mend.sh PATCHED_SOURCE WORK_DIR
 #
-# The bench of the patched copy (PATCHED_SOURCE/tb) is built four times against
+# The bench of the patched copy (PATCHED_SOURCE/tb) is built five times against
 # RTL without a mend. First against rtl/ with ECO 1's RTL patch only: the errors,
 # workload and edges runs must each fail, and together on all four faults that
 # release12/builder_rtl.patch removes. Then against that RTL with
@@ -13,9 +13,13 @@
 # fail on its record with runs of one-beat segments. Then against the RTL with
 # every builder patch but not planner_rtl.patch: the workload run must fail on
 # its records of same-session runs and the block interval, and on nothing else.
-# Last against the RTL with planner_rtl.patch but not keystream_rtl.patch: the
+# Then against the RTL with planner_rtl.patch but not keystream_rtl.patch: the
 # workload run must fail on its records of long runs of short segments and the
-# block interval, and on nothing else. Exit status 0 means that every fault was
+# block interval, and on nothing else. Last against the RTL with every patch but
+# commands_rtl.patch: the commands run must fail on its commands among a run of
+# short segments (a setup on a handle without a key, undefined opcodes) and on
+# its commands around a segment that finishes a carried tag (SESSION_READ,
+# CLEAR_COUNTERS), and on nothing else. Exit status 0 means that every fault was
 # caught, 1 that one was missed or a run could not be built or run.
 
 set -u
@@ -171,20 +175,20 @@ keystream_checks+=(
     "workload|block interval"
 )
 
-# The workload run of a stage fails on the given checks and no other
+# A run of a stage fails on the given checks and no other
 only_checks() {
-    local name=$1 line check expected
-    shift
+    local name=$1 run=$2 line check expected
+    shift 2
     while read -r line; do
         expected=0
         for check in "$@"; do
             case "$line" in *"${check#*|}"*) expected=1 ;; esac
         done
         if [ $expected -eq 0 ]; then
-            echo "faults_before_mend: the workload run failed on another check ($name): ${line:0:160}"
+            echo "faults_before_mend: the $run run failed on another check ($name): ${line:0:160}"
             status=1
         fi
-    done < <(grep '^ERROR' "$work/$name/workload.log" 2>/dev/null)
+    done < <(grep '^ERROR' "$work/$name/$run.log" 2>/dev/null)
 }
 
 # RTL with every builder mend but without the planner's
@@ -200,7 +204,7 @@ if ! grep -q third_valid "$work/planner/src/rtl/record_builder.sv" \
     echo "faults_before_mend: the third stage's RTL is not the one with the builder's mends alone"
     status=1
 fi
-only_checks planner "${planner_checks[@]}"
+only_checks planner workload "${planner_checks[@]}"
 
 # RTL with the planner's mend but without the keystream's
 stage keystream "eco/eco1_rtl.patch release12/builder_rtl.patch release12/builder_segments_rtl.patch release12/planner_rtl.patch" \
@@ -210,7 +214,24 @@ if ! grep -q plan_ahead "$work/keystream/src/rtl/context_controller.sv" \
     echo "faults_before_mend: the fourth stage's RTL is not the one with the planner's mend but not the keystream's"
     status=1
 fi
-only_checks keystream "${keystream_checks[@]}"
+only_checks keystream workload "${keystream_checks[@]}"
+
+# RTL with every mend but the one for commands that meet traffic
+commands_checks=(
+    "commands|SESSION_SETUP on a handle without a key among thirty short segments of one record: wrong east beats"
+    "commands|undefined opcodes among thirty short segments of one record: wrong east beats"
+    "commands|SESSION_READ around a segment that finishes a carried tag: wrong east beats"
+    "commands|CLEAR_COUNTERS around a segment that finishes a carried tag: wrong east beats"
+)
+stage commands "eco/eco1_rtl.patch release12/builder_rtl.patch release12/builder_segments_rtl.patch release12/planner_rtl.patch release12/keystream_rtl.patch" \
+    "commands" "${commands_checks[@]}" || status=1
+if ! grep -q reserve_ahead "$work/commands/src/rtl/context_jobs.sv" \
+   || grep -q "issue_counter - " "$work/commands/src/rtl/context_jobs.sv" \
+   || grep -q "~entry_valid & ~second_valid" "$work/commands/src/rtl/record_builder.sv"; then
+    echo "faults_before_mend: the fifth stage's RTL is not the one with the jobs ahead but not the commands' mend"
+    status=1
+fi
+only_checks commands commands "${commands_checks[@]}"
 
 [ $status -eq 0 ] && echo "PASS faults_before_mend: every fault caught on the RTL without its mend"
 exit $status

@@ -86,7 +86,13 @@ Release 1.2 is release 1.1 with two changes, laid out anew with release 1.1's di
   out a well-formed descriptor of the same session from the state that it holds, in the cycle
   after the last portion of the one before, rather than one descriptor every 5 cycles, and the
   job unit issues a record's keystream jobs ahead of its portions, so that runs of short
-  same-session segments keep the block interval (specification sections 7 and 8.4).
+  same-session segments keep the block interval (specification sections 7 and 8.4);
+- `release12/commands_rtl.patch`: a discard of the jobs issued ahead takes the job unit's next
+  counter back to the first discarded block, so that a command that ends without a drain (a
+  refused setup, an undefined opcode) leaves the record's keystream in order, and a command's
+  drain waits while a portion is in the builder's entry registers
+  (`release12/README.rst` section 8). `interval_tb.patch` counts the bench's block-interval
+  figure from the beat that completes a record's first block (specification section 7).
 
 The copy goes through the release's flow in `build/flow_release12` and has its own sign-off
 configuration, `signoff/tls_record_engine_release12.toml`, with the same limits (`make signoff`).
