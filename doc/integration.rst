@@ -463,30 +463,32 @@ such a setup ends with ``ERROR`` (section 8). The weaknesses below are known and
 ===============
 
 Release 1.2 is laid out anew from release 1.1's RTL with the key-installed flags, the record
-builder's mends, the planner's look-ahead and the keystream jobs issued ahead, in release 1.1's
+builder's mends, the planner's look-ahead, the keystream jobs issued ahead and the mends for
+commands between descriptors, in release 1.1's
 die and core (TLS Record Engine Specification, section 11.3). Its LEF view equals release 1.1's
 but for its generator line, so the outline, the pin positions and layers of section 3 and the
 supply pins of section 4 hold unchanged. Software must install every key handle again after a
 core reset (section 8), and the flow generator's ``pay_tkeep`` on a ``pay_tlast`` beat is read as
-its run of enables from lane 0 (specification, sections 4.3 and 6). Run R23 gives the figures
-below and printed SIGNOFF PASS. The views are committed in ``views/release12``, and the views
-check timed every port through them within 0.1 ps of the flat design. Hold from the input ports
-keeps at least 9.7 ps at FF at sign-off, above the 6 ps margin for flat timing at the top. The
-tightest hold, +2.6 ps at FF, lies inside the block, from ``u_record_builder.ekj0_second`` to
-``ekj0``. It is below that margin, so a top that times the block flat should check it.
+its run of enables from lane 0 (specification, sections 4.3 and 6). Run R24 gives the figures
+below. The views are committed in ``views/release12``, and the views check timed every port
+through them within 0.1 ps of the flat design. The tightest hold, +5.2 ps at FF, lies inside the
+block, from the keystream buffer's output register ``u_context_controller.u_keystream.keystream_block``
+to ``u_record_builder.ekj0``. It is below the 6 ps margin for flat timing at the top, so a top
+that times the block flat should check it, and hold from the input ports is known at sign-off
+only to be at least that figure.
 
 .. table::
 
    ================================= ==========================================================
-   Figure                            R23
+   Figure                            R24
    ================================= ==========================================================
-   setup, SS                         +6.7 ps (GHASH digit loop)
-   hold, SS / TT / FF                +18.8 / +9.2 / +2.6 ps
-   ``clk`` insertion, SS             362.8 / 414.9 / 482.0 ps (min / mean / max), skew 119.2 ps
-   ``clk`` insertion, FF             221.9 / 255.0 / 302.3 ps, skew 80.4 ps
-   port register skew, ``clk``, SS   24.6 ps from the mean (at most 50 ps), sign-off
-   power, workload                   77.4 mW, of which SRAMs 47.7 mW
-   static drop ``VDD`` / ``VSS``     1.52% (10.6 mV) / 1.59% (11.1 mV)
-   left for the chip's grid          1.41% (9.9 mV), set by ``VSS``
+   setup, SS                         +10.2 ps (GHASH digit loop)
+   hold, SS / TT / FF                +20.2 / +13.2 / +5.2 ps
+   ``clk`` insertion, SS             382.3 / 432.7 / 490.3 ps (min / mean / max), skew 107.9 ps
+   ``clk`` insertion, FF             233.4 / 265.5 / 305.3 ps, skew 71.9 ps
+   port register skew, ``clk``, SS   21.3 ps from the mean (at most 50 ps), sign-off
+   power, workload                   77.8 mW, of which SRAMs 47.7 mW
+   static drop ``VDD`` / ``VSS``     1.57% (11.0 mV) / 2.02% (14.2 mV)
+   left for the chip's grid          0.98% (6.8 mV), set by ``VSS``
    ================================= ==========================================================
 

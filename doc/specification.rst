@@ -849,9 +849,9 @@ release 1.1 but two. The die (0, 0)
 to (235.495, 158.338) um and the core from (2, 2) um to 2 um inside the die are given in place of
 the utilization, so that the outline, the pins and the supply pins stay where release 1.1 has
 them. The tree stage splits leaves whose far sinks lie beyond 80 um rather than 100 um
-(``TLS_LEAF_REACH``). Release 1.2 synthesizes to 19,198 um² with the SRAMs as the floorplan
-check counts them, 3.3% more than release 1.1, so the starting utilization is 53.8% rather than
-52% (run R23). The sign-off configuration is ``signoff/tls_record_engine_release12.toml``, with
+(``TLS_LEAF_REACH``). Release 1.2 synthesizes to 19,229 um² with the SRAMs as the floorplan
+check counts them, 3.5% more than release 1.1, so the starting utilization is 53.9% rather than
+52% (run R24). The sign-off configuration is ``signoff/tls_record_engine_release12.toml``, with
 the same limits (``make signoff``).
 
 The script ``eco/eco1_insert.py`` and the ``make eco1`` targets, which insert the key-installed

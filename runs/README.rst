@@ -47,7 +47,7 @@ R7 to R9 give the sign-off figures of the routed design with propagated clocks
 and extracted parasitics, its worst hold slack over all corners, the router markers that
 sign-off judges (R8's came from wires that its ECO's extraction had rewritten), and the cell area
 with hold and tree buffers. R15's and R16's DRC figure is the routing check's markers and the layout deck's judged markers
-together (R15: 303 and 68; R16: 48 and 15). R18's DRC figure is its detailed router's count when it was stopped. R20's DRC figure is the routing check's one marker, and its area and R21's to R23's are sign-off's cell area. R21's to R23's WNS and hold are sign-off's worst setup and hold slack over all corners and both modes. ``signoff.csv`` is written by the sign-off command
+together (R15: 303 and 68; R16: 48 and 15). R18's DRC figure is its detailed router's count when it was stopped. R20's DRC figure is the routing check's one marker, and its area and R21's to R24's are sign-off's cell area. R21's to R24's WNS and hold are sign-off's worst setup and hold slack over all corners and both modes. ``signoff.csv`` is written by the sign-off command
 (``--record``) and holds R13's main figures, since R15 and R16 failed sign-off, and the last release 1.2 run's under the name of release 1.2's configuration. Area is the placed standard-cell area without taps, next to 9,831 um² of SRAM in a core
 of 35,561 um².
 
@@ -80,6 +80,7 @@ of 35,561 um².
    R21   GDS (sign-off)   +10.9 ps   0         -6 ps  0                         0      11,281
    R22   GDS (sign-off)   +7.2 ps    0         +5 ps  0                         0      11,290
    R23   GDS (sign-off)   +6.7 ps    0         +3 ps  0                         0      11,314
+   R24   GDS (sign-off)   +10.2 ps   0         +5 ps  0                         0      11,438
    ===== ================ ========== ========= ====== ========================= ====== ===========
 
 P4 reproduced P3 bit for bit, with equal database checksums from the floorplan on. Global
@@ -222,6 +223,10 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
          build                        views committed): SIGNOFF PASS, 30 passed
    REL5  release run on R23's         ``signoff run --release`` on 6a6205c (release     ``release12_r23.rst``
          build                        1.2): SIGNOFF PASS, 30 passed
+   R24   release 1.2, clean checkout  ``make release12-final`` of 0b54251 with the     ``release12_r24.rst``
+         to GDS                       mends for commands between descriptors: route
+                                      clean; SIGNOFF PASS, 28 passed; own checks
+                                      pass, utilization 53.9% listed
    ===== ============================ ================================================ ===============================
 
 3. Run P8

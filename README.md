@@ -9,9 +9,9 @@ the south edge. The design holds three AES cores, a 32-bit digit-serial GHASH un
 builder, the context controller with five 256x128 context banks and the key table with two
 256x128 key banks.
 
-![Routed layout of run R23](runs/images/routed_r23.png)
+![Routed layout of run R24](runs/images/routed_r24.png)
 
-Routed layout of run R23 (release 1.2): SRAMs (grey boxes) in the north row, and the flops of
+Routed layout of run R24 (release 1.2): SRAMs (grey boxes) in the north row, and the flops of
 each unit in its colour: AES cores red, GHASH unit blue, record builder green, context controller
 orange, APB registers purple. Gates, buffers and fillers, which flat synthesis and the flow name
 without a unit, are not drawn.
@@ -19,30 +19,31 @@ without a unit, are not drawn.
 ## Targets and results
 
 Release 1.2 is the design that this repository now builds (section Release 1.2). Its figures
-below come from run R23 (`runs/release12_r23.rst`): `make release12-final THREADS=12` from a
-clean checkout of commit `3be56df`, followed by its views (committed at `1ade83b`), the whole
-sign-off run with `--record` at `1ade83b` and the project's own checks. Timing is at SS (0.63 V,
+below come from run R24 (`runs/release12_r24.rst`): `make release12-final THREADS=12` from a
+clean checkout of commit `0b54251`, followed by its views (committed at `35be617`), the whole
+sign-off run with `--record` at `35be617` and the project's own checks. Timing is at SS (0.63 V,
 100 C), TT and FF with 5% OCV, 10% on the SRAMs, 30 ps setup and 8 ps hold uncertainty,
-propagated clocks and extracted parasitics. R23 printed SIGNOFF PASS with 28 checks passing.
+propagated clocks and extracted parasitics. The sign-off command printed SIGNOFF PASS on R24 with
+28 checks passing; section Closed and open gives the release's status.
 The last column gives release 1.1's figures (run R13, commit `bc7bad1`, SIGNOFF PASS).
 
-| Target | Required | Release 1.2, R23 | Source | Release 1.1, R13 |
+| Target | Required | Release 1.2, R24 | Source | Release 1.1, R13 |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz, setup met at SS | worst setup slack +6.7 ps at SS in func (GHASH digit loop); met in both modes at every corner | sign-off | +7.4 ps |
-| Hold at SS and FF | no violation | +18.8 ps at SS, +9.2 ps at TT, +2.6 ps at FF (second E(K, J0) register to `ekj0`); from input ports +9.7 ps at FF | sign-off | +15.1 / +11.5 / +6.7 ps |
-| Slew, load, fanout | Liberty limits (320 ps slew) | met at every pin in both modes and all corners (worst 292.0 ps) | sign-off | met |
-| Clock pin slew | 60 ps at TT | 52.6 ps, worst of 11,433 clock pins | sign-off | 50.6 ps |
-| Block interval within a record, no bubble at a same-session segment boundary | 4.0 cycles | 4.000 cycles in the workload run, whose records hold short same-session segments, a record with 16 one-beat segments after a segment of 5,000 bytes (4,096 cycles for 1,024 blocks), runs of 12 to 16 one-beat segments and runs of forty segments of 1 to 16 bytes. A block whose bytes come in more than four west beats takes a cycle for each beat past the fourth (specification section 7) | bench run `workload` | 4.000 |
+| Core clock | 1.0 GHz, setup met at SS | worst setup slack +10.2 ps at SS in func (GHASH digit loop); met in both modes at every corner | sign-off | +7.4 ps |
+| Hold at SS and FF | no violation | +20.2 ps at SS, +13.2 ps at TT, +5.2 ps at FF (keystream buffer's output register to `ekj0`) | sign-off | +15.1 / +11.5 / +6.7 ps |
+| Slew, load, fanout | Liberty limits (320 ps slew) | met at every pin in both modes and all corners (worst 287.5 ps) | sign-off | met |
+| Clock pin slew | 60 ps at TT | 39.9 ps, worst of 11,433 clock pins | sign-off | 50.6 ps |
+| Block interval within a record, no bubble at a same-session segment boundary | 4.0 cycles | 3.996 cycles in the workload run, whose records hold short same-session segments, a record with 16 one-beat segments after a segment of 5,000 bytes, runs of 12 to 16 one-beat segments and runs of forty segments of 1 to 16 bytes. The measure counts from the beat that completes a record's first block, and a block whose bytes come in more than four west beats takes a cycle for each beat past the fourth (specification section 7) | bench run `workload` | 4.000 |
 | Cipher latency, fixed | at most 7 cycles | 5 (minimum 5) in every run without east back-pressure | bench | 5 |
 | Tag latency, fixed | at most 15 cycles | 15 (minimum 15) in every run without east back-pressure | bench | 15 |
-| Static IR drop | at most 3% per rail | VDD 1.52% (10.6 mV), VSS 1.59% (11.1 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off | 1.46% / 1.72% |
-| SLVT share | at most 28% of cells | 3.98% | `make slvt-share` | 3.94% |
-| Starting utilization | 52% | **missed**: 53.8% (19,198 um2 synthesized with SRAMs over release 1.1's core of 35,673 um2), 0.8 point outside the check's 52% +- 1 | `make check-final` | 52.1% |
+| Static IR drop | at most 3% per rail | VDD 1.57% (11.0 mV), VSS 2.02% (14.2 mV), fed over the M9 supply pins, SRAMs at 4 mW | sign-off | 1.46% / 1.72% |
+| SLVT share | at most 28% of cells | 4.30% | `make slvt-share` | 3.94% |
+| Starting utilization | 52% | **missed**: 53.9% (19,229 um2 synthesized with SRAMs over release 1.1's core of 35,673 um2), 0.9 point outside the check's 52% +- 1 | `make check-final` | 52.1% |
 | Outline | 1.5:1, long side west-east; die at most 37,600 um2 | core 231.4 x 154.2 um (1.501), die 235.5 x 158.3 um (37,287.8 um2), release 1.1's; LEF view equal to release 1.1's but for its first line | `make check-final` and sign-off | the same |
-| Size | about 50,000 cells, 7 SRAMs | 65,778 logic cells synthesized (70,308 with buffers and ties), 78,452 placed with tree, hold and ECO buffers, 7 SRAMs | sign-off | 61,127 / 65,195 / 73,199 |
+| Size | about 50,000 cells, 7 SRAMs | 65,813 logic cells synthesized (70,373 with buffers and ties), 79,558 placed with tree, hold and ECO buffers, 7 SRAMs | sign-off | 61,127 / 65,195 / 73,199 |
 | Routing, DRC, LVS, antennas | clean | router and routing check 0, DRC 0 outside stock-block classes, LVS trace clean; antenna not applicable (no rules in the kit) | sign-off | clean |
-| Power (workload) | reported | 77.4 mW (SRAMs 47.7 mW) | sign-off | 74.9 mW |
-| Clock insertion and skew | reported | clk at SS 363 / 415 / 482 ps (min / mean / max), skew 119 ps (99th percentile 451 ps); at FF 222 / 255 / 302 ps, skew 80 ps; the same in both modes | `make clock-report` | clk at SS 348 / 388 / 422 ps, skew 75 ps |
+| Power (workload) | reported | 77.8 mW (SRAMs 47.7 mW) | sign-off | 74.9 mW |
+| Clock insertion and skew | reported | clk at SS 382 / 433 / 490 ps (min / mean / max), skew 108 ps (99th percentile 479 ps); at FF 233 / 266 / 305 ps, skew 72 ps; the same in both modes | `make clock-report` | clk at SS 348 / 388 / 422 ps, skew 75 ps |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; lock, frozen, antenna, levels, faults and record not applicable | sign-off | SIGNOFF PASS |
 
 `AES_CORES` is 3. Synthesis gave 59,101 cells with two cores, 65,641 with three and 72,567 with
@@ -104,13 +105,10 @@ RTL. ECO 1's insertion into release 1.1's database (`eco/eco1_insert.py`, `make 
 release 1.2 and runs neither in `make signoff` nor in continuous integration; it was last run at
 commit `d602c0b`.
 
-Release 1.2 is commit `6a6205c`. Its design and flow are those of commit `3be56df`, from whose
-clean checkout run R23 reached the GDS and printed SIGNOFF PASS (targets table above), with the
-starting utilization of 53.8% listed in `signoff/pending`; `6a6205c` adds R23's views, its
-figures for sign-off's record and documents. The release run (`signoff run
-signoff/tls_record_engine_release12.toml --release`) on `6a6205c`, in a checkout beside the
-specification's lock with R23's build, printed SIGNOFF PASS with 30 checks passing (lock and
-record among them), as did the one on `55a27cb` before the documents.
+Release 1.2's design and flow are those of commit `0b54251`, from whose clean checkout run R24
+reached the GDS, and the sign-off command printed SIGNOFF PASS on it (targets table above), with
+the starting utilization of 53.9% listed in `signoff/pending`. Commit `6a6205c`, laid out by run
+R23, holds release 1.2 without the mends for commands between descriptors.
 
 ## Interface change of release 1.2
 
@@ -156,7 +154,11 @@ applicable.
 Release 1.1 is signed off: run R13, `make signoff` from a clean checkout of commit `bc7bad1`,
 reached the GDS and printed SIGNOFF PASS, and the project's own checks passed on it. Run R17
 rebuilt it with R13's figures, SIGNOFF PASS and passing own checks (`runs/eco1_r18.rst`). It was
-not rebuilt this time. Release 1.2 is signed off by run R23 (section Release 1.2).
+not rebuilt this time. Release 1.1 is commit `25e0969` (section Release 1.1).
+
+Release 1.2 is not signed off. On its run R24 the sign-off command printed SIGNOFF PASS and the
+project's own checks pass, but the starting utilization of 53.9% misses its target and stays
+listed in `signoff/pending`.
 
 Closed: specification (`doc/specification.rst`), interface behaviour (`doc/interface.rst`),
 review table (`doc/design_review.rst`), integration notes for the chip team
@@ -182,16 +184,16 @@ chains), the four-state reset simulation, the SLVT share, the floorplan check an
 report pass on R13; the first four were each seen to fail on a bad input. Coverage and mutants
 run in CI.
 
-On release 1.2's run R23 the sign-off command passes design, bench, coverage (99.50% of lines,
-99.32% of branches), mutants (28 of 30 and 16 of 20 caught), gatesim, size, equiv, rtl,
+On release 1.2's run R24 the sign-off command passes design, bench, coverage (99.50% of lines,
+99.33% of branches), mutants (28 of 30 and 16 of 20 caught), gatesim, size, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
 parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals and rebuilt (28
-checks, `runs/release12_r23.rst`). Its equivalence check notes that 384 of 35,303 compare
+checks, `runs/release12_r24.rst`). Its equivalence check notes that 383 of 35,303 compare
 points, all in the GHASH unit's `result_value`, rest on 20,000 random cycles rather than a
-proof. The project's own checks on R23 pass: the scan shift through all nine chains, the
-four-state reset simulation, the SLVT share (3.98%), the clock report and the views check
+proof. The project's own checks on R24 pass: the scan shift through all nine chains, the
+four-state reset simulation, the SLVT share (4.30%), the clock report and the views check
 (every port within 0.1 ps of the flat design in both modes); the floorplan check passes every
-item but the starting utilization, which is open (53.8%). The placement check reports an item
+item but the starting utilization, which is open (53.9%). The placement check reports an item
 as open only where `signoff/pending` lists it under the design's key, and fails on a listed
 item that passes; it was seen to fail on such a stale row.
 
@@ -202,23 +204,29 @@ the views that `make views` builds (`[[rebuilt]]`). R13's own commit left that c
 because the committed views were then still R12's. `make views-check` timed every port through
 the Liberty views within 0.44 ps of the flat design, 1,232 slacks in the functional mode and
 1,268 in the shift mode at SS and FF (TLS Record Engine Integration Notes, section 11).
-Release 1.2's views in `views/release12` were built by `make release12-views` from R23's final
-database and committed at `1ade83b`, and its sign-off run compared them as well.
+Release 1.2's views in `views/release12` were built by `make release12-views` from R24's final
+database and committed at `35be617`, and its sign-off run compared them as well.
 
 A tree-stage trial cloned the clock gates by region and moved them towards the root
 (`runs/clock_gates_trial.rst`). Neither shortened the insertion delay or removed the delay
 buffers of the register tree, so neither is used.
 
 Open: no target and no check of release 1.1. Open for release 1.2: the starting utilization of
-53.8% over release 1.1's core, listed in `signoff/pending`, which a core sized for 52% could
+53.9% over release 1.1's core, listed in `signoff/pending`, which a core sized for 52% could
 only meet with a die over the specification's 37,600 um2 (about 38,500 um2). ECO 1 on release 1.1's database (runs R18 and R19) stays unfinished and unused.
 Open in the flow: a route ECO that routes only what changed and is clean at sign-off.
 
-Known weaknesses: R23's worst hold inside the block, +2.6 ps at FF between the two E(K, J0)
-registers, is met but below the route ECO's 6 ps margin, which allows for hold reading 4 to 6 ps
-worse inside a block in flat timing of a top; the resizer's hold repair left two such endpoints
-at 3.9 and 4.1 ps, and the ECO's full route moved others. Hold from the input ports keeps 9.7
-ps at FF. R23's clock skew at SS, 119 ps, is 18 ps more than R22's and was not traced.
+Known weaknesses: R24's worst hold inside the block, +5.2 ps at FF from the keystream buffer's
+output register to `ekj0`, is met but below the route ECO's 6 ps margin, which allows for hold
+reading 4 to 6 ps worse inside a block in flat timing of a top; the resizer's hold repair ended at
+6.1 ps in the flow's extraction, and the ECO's full route moved it. Hold from the input ports was
+not reported apart from the rest at sign-off, so it is known only to be at least 5.2 ps at FF.
+The clock skew at SS, 108 ps in R24 (119 ps in R23, 101 ps in R22), was not traced. The bench
+cases of the commands between descriptors have these limits: the refused setups and undefined
+opcodes are written in steps of 2.5 ns, not in every cycle, and only 6 and 15 of their 53 points
+each met jobs issued ahead in the fault stage, because the ports cannot show a discard; the
+commands around a segment that ends a carried tag are followed by the next segment only after
+the command has ended, so a next segment already queued behind it is not covered.
 The route ECO routes every net again from the kept global routes, which costs a detailed route (2,737 s and 32.5 GB at 12 threads in R13) and moves the slack of unchanged
 paths with it (setup +7.4 ps in R13 against +11.4 ps with R12's swaps alone). Three ways of
 routing only the changed nets were tried (`runs/route_eco_trials.rst`, `runs/closure_r15.rst`).
@@ -235,8 +243,11 @@ mutants of release 1.1 survive, none of which a check at the ports can catch (5,
 30 in the record builder change nothing in any reachable state, 98 and 107 in the command
 crossing's core side only change timing that the specification leaves free; `tb/README.rst`
 section 6); mutant 5 is proved silent, 29 and 30 are argued from the grant logic and probes.
-Release 1.2's draw leaves 5, 32, 97, 102, 107 and 112. Mutants 102 (`counter_load`) and 112
-(`restart_count`) are release 1.1's 98 and 107 under new numbers; 32 (the GHASH job queue's carry)
+Release 1.2's draw in R24 leaves 5, 32, 97, 98, 102 and 107. Mutant 102 (`counter_load`) is
+release 1.1's 98 under a new number. Mutant 98 (the record builder's `fits_own` with its
+keystream term stuck at 1) was set aside by the sign-off command in R23, whose analysis proved
+in 1 s that it changes only what no output uses; in R24 the same analysis stopped undecided after
+about 13 s, so it counts as a survivor, and no test at the ports has been found for it. Mutant 32 (the GHASH job queue's carry)
 changes no output, argued from the grant rule and a probe; 107 (the builder's slot 0 ready term
 held at 0 while the slot does not advance) gave the design's twelve logs line for line and the
 same gaps in a descriptor-delay probe, so no test at the ports has been found for it; 97 (the
