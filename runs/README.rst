@@ -227,6 +227,8 @@ towards the GDS. Trials C1 to C4 of the clock tree on the P8 placement are recor
          to GDS                       mends for commands between descriptors: route
                                       clean; SIGNOFF PASS, 28 passed; own checks
                                       pass, utilization 53.9% listed
+   REL6  release run on R24's         ``signoff run --release`` on 7a188e8 (release     ``release12_r24.rst``
+         build                        1.2): SIGNOFF PASS, 30 passed
    ===== ============================ ================================================ ===============================
 
 3. Run P8

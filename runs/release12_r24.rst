@@ -131,7 +131,20 @@ UTC) and passed, with the utilization open. Their results are listed below.
    views check           pass in both modes, every port within 0.1 ps (limit 5 ps)
    ===================== ==========================================================================
 
-5. Open
+5. Release run
+==============
+
+The release run on commit ``7a188e8`` (``signoff run signoff/tls_record_engine_release12.toml
+--release -j 6``), from a checkout beside the specification's lock whose build folder was R24's,
+07:50 to 08:16 UTC, printed the line below, and release 1.2 is that commit. Its ``lock`` check
+compared the project with the lock, and its ``record`` check compared the figures with
+``runs/signoff.csv``. Its mutants left the same six survivors.
+
+.. code-block:: text
+
+   SIGNOFF PASS tls_record_engine_release12: 30 passed; not applicable: frozen, antenna, levels, faults
+
+6. Open
 =======
 
 The starting utilization stays open, because release 1.2 keeps release 1.1's core. The worst

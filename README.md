@@ -110,6 +110,12 @@ reached the GDS, and the sign-off command printed SIGNOFF PASS on it (targets ta
 the starting utilization of 53.9% listed in `signoff/pending`. Commit `6a6205c`, laid out by run
 R23, holds release 1.2 without the mends for commands between descriptors.
 
+Release 1.2 is commit `7a188e8`, which adds R24's views, its figures for sign-off's record and
+documents to `0b54251`. The release run (`signoff run signoff/tls_record_engine_release12.toml
+--release`) on `7a188e8`, in a checkout beside the specification's lock with R24's build, printed
+SIGNOFF PASS with 30 checks passing (lock and record among them). Release 1.2 is not signed off
+(section Closed and open).
+
 ## Interface change of release 1.2
 
 Release 1.2 changes the interface of release 1.1. The engine keeps a key-installed flag for each
@@ -156,8 +162,8 @@ reached the GDS and printed SIGNOFF PASS, and the project's own checks passed on
 rebuilt it with R13's figures, SIGNOFF PASS and passing own checks (`runs/eco1_r18.rst`). It was
 not rebuilt this time. Release 1.1 is commit `25e0969` (section Release 1.1).
 
-Release 1.2 is not signed off. On its run R24 the sign-off command printed SIGNOFF PASS and the
-project's own checks pass, but the starting utilization of 53.9% misses its target and stays
+Release 1.2 (commit `7a188e8`) is not signed off. On its run R24 the sign-off command printed
+SIGNOFF PASS, as did the release run, and the project's own checks pass, but the starting utilization of 53.9% misses its target and stays
 listed in `signoff/pending`.
 
 Closed: specification (`doc/specification.rst`), interface behaviour (`doc/interface.rst`),
