@@ -113,8 +113,7 @@ R23, holds release 1.2 without the mends for commands between descriptors.
 Release 1.2 is commit `7a188e8`, which adds R24's views, its figures for sign-off's record and
 documents to `0b54251`. The release run (`signoff run signoff/tls_record_engine_release12.toml
 --release`) on `7a188e8`, in a checkout beside the specification's lock with R24's build, printed
-SIGNOFF PASS with 30 checks passing (lock and record among them). Release 1.2 is not signed off
-(section Closed and open).
+SIGNOFF PASS with 30 checks passing (lock and record among them).
 
 ## Interface change of release 1.2
 
